@@ -1,0 +1,422 @@
+dme interface
+=============
+
+``dme`` has five streams, an APB slave and the test ports. Every stream
+is valid/ready: a beat moves on a rising edge of ``clk`` at which valid
+and ready are both high. A source must hold valid and data until the beat
+moves. Each stream carries a start-of-frame flag (``*_sof``) on the first
+beat of a frame. All stream and core ports are timed on ``clk``; the APB
+ports are timed on ``apb_pclk``, which is asynchronous to ``clk``.
+
+Numbers below use these names. W is the frame width and H the frame
+height, both in 4x4 blocks (``FRAME_SIZE``). A block at row r and column
+c covers pixels x = 4c..4c+3 and y = 4r..4r+3. The frame is 4W x 4H luma
+pixels of 8 bits. S = ceil(4W / 32) is the number of 32-pixel strips in
+one line.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 66
+
+   * - port
+     - dir
+     - bits
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 891 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to ``clk``; synchronized inside
+   * - ``wf_valid``, ``wf_ready``
+     - in, out
+     - 1, 1
+     - window fill from the video DMA (reference frame)
+   * - ``wf_sof``
+     - in
+     - 1
+     - first fill beat of a frame
+   * - ``wf_data``
+     - in
+     - 256
+     - 32 pixels of one line, pixel i in bits 8i+7..8i
+   * - ``cw_valid``, ``cw_ready``
+     - in, out
+     - 1, 1
+     - current windows from the scaler
+   * - ``cw_sof``
+     - in
+     - 1
+     - first window beat of a frame
+   * - ``cw_data``
+     - in
+     - 128
+     - two window rows of 8 pixels
+   * - ``pr_valid``, ``pr_ready``
+     - in, out
+     - 1, 1
+     - prior records (previous frame's records) from the memory fabric
+   * - ``pr_sof``
+     - in
+     - 1
+     - first prior-record beat of a frame
+   * - ``pr_data``
+     - in
+     - 64
+     - two records, the even block in bits 31..0
+   * - ``nr_valid``, ``nr_ready``
+     - out, in
+     - 1, 1
+     - new records to the memory fabric
+   * - ``nr_sof``
+     - out
+     - 1
+     - first record beat of a frame
+   * - ``nr_data``
+     - out
+     - 64
+     - two records, the even block in bits 31..0
+   * - ``dp_valid``, ``dp_ready``
+     - out, in
+     - 1, 1
+     - depth to the view renderer
+   * - ``dp_sof``
+     - out
+     - 1
+     - first depth beat of a frame
+   * - ``dp_data``
+     - out
+     - 32
+     - four depths, the first block in bits 7..0
+   * - ``apb_pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz
+   * - ``apb_presetn``
+     - in
+     - 1
+     - APB reset, active low, asynchronous to ``apb_pclk``; synchronized inside
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB control
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1..0 are ignored
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, zero outside a read access
+   * - ``apb_pready``
+     - out
+     - 1
+     - low while the APB logic is in reset or a write must wait
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - high in the access phase of an access to an unmapped address
+   * - ``apb_irq``
+     - out
+     - 1
+     - interrupt, level, high while any enabled ``IRQ_STATUS`` bit is set
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable; 0 in functional mode
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode; routes ``rst_n`` directly to the core's reset; 0 in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs; 0 in the RTL, driven by the chains after stitching
+
+Inputs are specified as driven by a BUFx4_ASAP7_75t_L and outputs as
+loading 10 fF. Every output leaves a flip-flop with at most a buffer
+behind it.
+
+Beat formats
+------------
+
+Current windows (``cw``)
+  Each block's 8x8 window arrives as four beats, in the block order of
+  the frame (rows top to bottom, blocks left to right), so a frame is
+  4WH beats. Beat k (k = 0..3) of block (r, c) holds window rows 2k in
+  bits 63..0 and 2k+1 in bits 127..64. Within a row, pixel i (i = 0..7)
+  is in bits 8i+7..8i of that half. Window row j, pixel i is the current
+  frame's pixel at x = 4c-2+i, y = 4r-2+j, where x is clamped to
+  0..4W-1 and y to 0..4H-1 (the scaler replicates the edges).
+
+Window fill (``wf``)
+  The fill carries the previous frame. For each block row r = 0..H-1,
+  strip s = 0..S-1 and line index j = 0..31, in that nesting order (j
+  fastest), one beat holds pixels x = 32s..32s+31 of line y = 4r-14+j,
+  with y clamped to 0..4H-1 (the DMA repeats the edge lines). A frame is
+  32SH beats, four beats a block on average. Pixels at x >= 4W in the
+  last strip are not used and may hold any value.
+
+Records (``pr``, ``nr``)
+  A record is 32 bits:
+
+  ========= ======= ==================================================
+  bits      field   meaning
+  ========= ======= ==================================================
+  31..24    depth   the block's depth, 0..255
+  23..12    cost    winning SAD plus penalty, divided by 4, saturated at 4095
+  11..5     vx      horizontal vector, two's complement, -48..+48
+  4..0      vy      vertical vector, two's complement, -12..+12
+  ========= ======= ==================================================
+
+  Two records make a 64-bit beat, the block with the even column in bits
+  31..0, in block order, so a frame is WH/2 beats and a row W/2 beats.
+  ``pr`` carries the records that ``nr`` gave out for the previous frame.
+
+Depth (``dp``)
+  Four depths make a beat, block 4m in bits 7..0 up to block 4m+3 in bits
+  31..24, in block order, so a frame is WH/4 beats.
+
+Frames
+------
+
+The core runs one frame at a time. Between frames it exchanges values
+with the APB side (see `Register transfer`_); if the ``CTRL.enable``
+value that it then holds is 1, the frame starts.
+
+At the start of a frame each input stream that the frame uses hunts for
+its start of frame: beats without ``sof`` are taken and dropped (the
+``*_sof_missing`` error bit is set), and the first beat with ``sof`` is
+the frame's first beat. After that the stream takes exactly the frame's
+number of beats, and a later beat of the same frame with ``sof`` set is
+used as an ordinary beat and sets the ``*_sof_extra`` error bit. Once a
+stream has taken its last beat of the frame, its ready stays low until
+the next frame starts. Between frames, and while the core is in reset,
+every input ready is low.
+
+``pr`` is used only when the frame uses prior records: ``CTRL.prior_valid``
+is 1 in the frame's values and the core has completed at least one frame
+since its reset. A frame that does not use prior records neither waits
+for nor takes ``pr`` beats (``pr_ready`` stays low), takes every below
+predictor as the zero vector and blends no previous depth (alpha is taken
+as 0). So the first frame after a core reset runs with no ``pr`` traffic,
+and the memory fabric starts sending prior records with the second frame.
+
+Output beats of a frame leave in block order. ``dp_sof`` and ``nr_sof``
+are set on the frame's first beat of each stream. Outputs of one frame
+may still be leaving while the next frame's inputs are taken.
+
+A frame ends when its last block has been searched and its results are
+queued for output. The core then starts the register transfer for the
+next frame.
+
+Pacing
+------
+
+Every input enters through a two-entry skid buffer behind a registered
+ready, and every output leaves from a register. A ready input acts in the
+cycle in which it is seen.
+
+With every source always valid and every sink always ready, a frame at
+least 48 blocks wide is searched at one block every 12 cycles in the
+steady state, 74.25 M blocks/s. The fill is taken in cycles 2, 5, 8 and
+11 of each 12-cycle block and in every cycle in which no block is being
+searched, so a DMA that delivers one beat every three cycles on average
+is never turned away for long and keeps the search at one block per 12
+cycles. At a frame's start the search waits until the fill has delivered
+the strips that its first block needs (strips 0 and 1, 64 beats). The
+fill stops when a strip would overwrite one that the search still needs
+(see the specification's window cache). Frames narrower than 48 blocks
+are searched correctly but more slowly. ``cw`` needs four beats per
+block, and ``pr`` one beat per two blocks. The search of row r needs the
+prior records of row r+1 before its first block, so ``pr`` runs about one
+row ahead.
+
+Flow-control cases
+------------------
+
+- A fill beat and a search read never use a bank in the same cycle: the
+  fill writes only in its own slots.
+- A fill beat for a strip whose ring position still holds a strip that
+  the search needs waits (``wf_ready`` low) until the search has passed
+  it.
+- A search of a block whose strips are not yet filled waits.
+- A ``pr`` beat for a memory word whose previous contents have not yet
+  been read waits (``pr_ready`` low).
+- A ``dp`` or ``nr`` sink that holds ready low stops the search once the
+  output queues are full; no beat is lost or sent twice.
+
+Resets
+------
+
+Each domain has its own reset, synchronized inside in two stages, so an
+internal reset starts and ends two or three cycles of its clock after the
+port.
+
+Core reset (``rst_n`` low)
+  Every core register returns to its reset value. The frame in progress
+  is abandoned, and its remaining beats on every stream are neither taken
+  nor sent: every input ready and every output valid is low from the
+  internal reset on. The APB registers keep their values, and
+  ``STATUS.core_reset`` reads 1. When the reset ends, the core fetches
+  the current register values from the APB side without waiting for a
+  commit, starts the frame count at 0 and uses pan (0, 0) for its first
+  frame unless the pan is forced. A beat offered in the first cycle after
+  the reset ends waits until the core has started a frame.
+
+APB reset (``apb_presetn`` low)
+  Every APB register returns to its reset value, ``apb_pready`` is low,
+  so no transfer completes, and ``apb_irq`` is low. The core is not
+  disturbed: it finishes the frame it is on with the values it took at
+  that frame's start. It starts no further frame until the APB side is
+  out of reset and has answered the register transfer. That answer
+  carries no new values, because the reset cleared any pending commit, so
+  the core keeps its values until software writes the registers again
+  and commits. An access started in the first cycle after the reset ends
+  waits (``apb_pready`` low) until the internal reset has released.
+
+Registers
+---------
+
+Registers are 32 bits wide at word addresses. Bits not listed read 0 and
+ignore writes. Reads and writes complete in the access phase with no wait
+state, except that a write waits while a register transfer is in
+progress, so that the core never takes half-written values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 67
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31..0: 0x444D4501
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0 ``enable`` (0): start frames. 1 ``prior_valid`` (0): use prior
+       records. 2 ``pan_force`` (0): use ``PAN_SET`` as the pan.
+   * - 0x008
+     - ``COMMIT``
+     - RW
+     - 0 ``commit`` (0): write 1 to hand the registers to the core at the
+       next frame start; reads 1 until the transfer takes them. Writing 0
+       has no effect.
+   * - 0x00C
+     - ``FRAME_SIZE``
+     - RW
+     - 9..0 ``width`` (960): blocks, a multiple of 4 from 8 to 960 (bits
+       1..0 read 0). 25..16 ``height`` (540): blocks, 1 to 540.
+   * - 0x010
+     - ``ACTIVE_X``
+     - RW
+     - 9..0 ``first`` (0), 25..16 ``end`` (960): active columns c with
+       first <= c < end
+   * - 0x014
+     - ``ACTIVE_Y``
+     - RW
+     - 9..0 ``first`` (0), 25..16 ``end`` (540): active rows r with
+       first <= r < end
+   * - 0x018
+     - ``PENALTY``
+     - RW
+     - 7..0 ``spatial`` (0), 15..8 ``update`` (16), 23..16 ``temporal``
+       (8), 31..24 ``pan`` (12): penalty of each predictor class
+   * - 0x01C
+     - ``STEP``
+     - RW
+     - 7..0 ``step`` (2): penalty per pixel of horizontal offset
+   * - 0x020
+     - ``DEPTH``
+     - RW
+     - 7..0 ``gain`` (16), 11..8 ``shift`` (2), 23..16 ``alpha`` (128),
+       31..24 ``background`` (0)
+   * - 0x024
+     - ``PAN_SET``
+     - RW
+     - 6..0 ``x`` (0): -48..+48, 12..8 ``y`` (0): -12..+12, two's complement
+   * - 0x028
+     - ``STATUS``
+     - RO
+     - 0 ``core_reset``: the core is in reset. 1 ``running``: the core's
+       ``enable`` at the last transfer. 2 ``commit_pending``.
+   * - 0x02C
+     - ``PAN``
+     - RO
+     - 6..0 ``x``, 12..8 ``y``: the measured pan (histogram mode of the
+       last completed frame, 0 after a core reset), at the last transfer
+   * - 0x030
+     - ``FRAME_COUNT``
+     - RO
+     - 15..0: frames completed since the core's reset, at the last transfer
+   * - 0x034
+     - ``ERROR``
+     - RW1C
+     - sticky: 0 ``cw_sof_missing``, 1 ``cw_sof_extra``, 2
+       ``wf_sof_missing``, 3 ``wf_sof_extra``, 4 ``pr_sof_missing``, 5
+       ``pr_sof_extra``
+   * - 0x038
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0 ``frame``: a transfer brought a new frame count. 1 ``error``: a
+       transfer brought an error bit.
+   * - 0x03C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0 ``frame`` (0), 1 ``error`` (0)
+
+Other addresses answer with ``apb_pslverr`` high, read 0 and ignore
+writes. Values outside the stated ranges give undefined results.
+
+Register transfer
+-----------------
+
+Values cross between the domains only in a four-phase handshake that the
+core starts: after its own reset (an initial transfer) and at the end of
+every frame and whenever it is idle (a frame transfer). The core raises
+a request with its status (frame count, measured pan, error bits since
+the last transfer, enable). The APB side, once out of reset, takes the
+status and answers. An initial transfer always carries the registers; a
+frame transfer carries them only if ``COMMIT`` was written since the last
+transfer, and otherwise the core keeps its values. The core then drops
+the request and the APB side drops its answer. Request and answer reset
+to idle in both domains, so a reset of either side creates no transfer.
+A frame never runs with a mix of old and new values.
+
+A transfer takes about two ``apb_pclk`` and two ``clk`` cycles each way,
+about 50 ns. While ``CTRL.enable`` is 0 the core repeats frame transfers
+until a committed ``enable`` of 1 arrives.
+
+Software sequence
+-----------------
+
+To run frames: write ``FRAME_SIZE``, ``ACTIVE_X``, ``ACTIVE_Y``, the
+penalties and ``DEPTH``, then ``CTRL`` with ``enable`` set, then
+``COMMIT``. To change values between frames, write them and ``COMMIT``
+again; they take effect at the next frame start. ``IRQ_STATUS.frame``
+rises once per completed frame.
+
+Test
+----
+
+In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
+100 MHz, the sixteen scan chains shift from ``scan_in`` to ``scan_out``,
+and every SRAM is disabled, so shifting writes no memory. In functional
+mode both are 0.
