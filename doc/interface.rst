@@ -177,7 +177,7 @@ Records (``pr``, ``nr``)
   bits      field   meaning
   ========= ======= ==================================================
   31..24    depth   the block's depth, 0..255
-  23..12    cost    winning SAD plus penalty, divided by 4, saturated at 4095
+  23..12    cost    winning cost (SAD, class penalty and offset step) / 4, saturated at 4095
   11..5     vx      horizontal vector, two's complement, -48..+48
   4..0      vy      vertical vector, two's complement, -12..+12
   ========= ======= ==================================================
