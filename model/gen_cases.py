@@ -118,8 +118,11 @@ def case_stalls():
 
 
 def case_vertical():
-    pictures = scene(32, 6, [(1, 4)] * 4, seed=31)
-    return segment(pictures, registers(32, 6))
+    # two more frames at the vertical extremes, reached through a forced pan
+    pictures = scene(32, 6, [(1, 4)] * 4 + [(2, 11), (-3, 12)], seed=31)
+    regs = [registers(32, 6)] * 4 + [registers(32, 6, pan_force=True, pan_set=(2, 11)),
+                                     registers(32, 6, pan_force=True, pan_set=(-3, 12))]
+    return segment(pictures, regs)
 
 
 def case_pan_limit():
@@ -136,26 +139,33 @@ def case_still_full():
 
 
 def case_row_end():
-    pictures = scene(960, 2, [(7, -3)], seed=61,
+    # motion near (-X, -12), through a forced pan, so that the search reads the
+    # leftmost strips that a fill across the row end could overwrite too early
+    pictures = scene(960, 2, [(-46, -11)], seed=61,
                      objects=[{"x": 3700, "y": 0, "w": 100, "h": 8, "step": (-9, 1), "seed": 62}],
                      flats=[(1800, 0, 120, 8, 128)])
-    return segment(pictures, registers(960, 2))
+    return segment(pictures, registers(960, 2, pan_force=True, pan_set=(-46, -11)))
 
 
 def case_narrow():
     tall = scene(8, 3, [(2, 1)] * 2, seed=71)
     flat = scene(8, 1, [(-3, 0)] * 2, seed=72)
-    return segment(tall, registers(8, 3)) + segment(flat, registers(8, 1))
+    # rows past 128 and 256 exercise the upper row-counter bits
+    long = scene(8, 260, [(1, -2)], seed=73)
+    return (segment(tall, registers(8, 3)) + segment(flat, registers(8, 1))
+            + segment(long, registers(8, 260)))
 
 
 def case_letterbox():
-    pictures = scene(20, 6, [(-5, 2)] * 3, seed=81,
+    pictures = scene(20, 6, [(-5, 2)] * 4, seed=81,
                      objects=[{"x": 30, "y": 6, "w": 16, "h": 12, "step": (4, -1), "seed": 82}])
     common = {"penalty": (3, 20, 5, 9), "step": 3, "depth": (40, 3, 200, 77)}
     regs = [
         registers(20, 6, active_x=(5, 5), **common),
         registers(20, 6, active_x=(7, 8), active_y=(2, 3), **common),
         registers(20, 6, pan_force=True, pan_set=(-46, 5), **common),
+        # two active blocks with vectors (-5, 2) and (4, -1): both pan histograms tie
+        registers(20, 6, active_x=(4, 6), active_y=(2, 3), **common),
     ]
     return segment(pictures, regs)
 
