@@ -1,0 +1,1241 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of dme, driven by the cases in tests/cases
+module dme_tb;
+
+  localparam int MAX_FRAMES = 16;
+  localparam int CW_DEPTH   = 65536;
+  localparam int WF_DEPTH   = 65536;
+  localparam int REC_DEPTH  = 16384;
+  localparam int DP_DEPTH   = 8192;
+  localparam int INDEX_DEPTH = 1 + 16 * MAX_FRAMES;
+
+  // stream numbers
+  localparam int CW = 0;
+  localparam int WF = 1;
+  localparam int PR = 2;
+  localparam int NR = 3;
+  localparam int DP = 4;
+
+  // traffic profiles
+  localparam int FULL   = 0;
+  localparam int RANDOM = 1;
+
+  // watchdog
+  localparam longint STALL_LIMIT = 20000;
+
+  // register map
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_COMMIT      = 12'h008;
+  localparam logic [11:0] REG_FRAME_SIZE  = 12'h00C;
+  localparam logic [11:0] REG_ACTIVE_X    = 12'h010;
+  localparam logic [11:0] REG_ACTIVE_Y    = 12'h014;
+  localparam logic [11:0] REG_PENALTY     = 12'h018;
+  localparam logic [11:0] REG_STEP        = 12'h01C;
+  localparam logic [11:0] REG_DEPTH       = 12'h020;
+  localparam logic [11:0] REG_PAN_SET     = 12'h024;
+  localparam logic [11:0] REG_STATUS      = 12'h028;
+  localparam logic [11:0] REG_PAN         = 12'h02C;
+  localparam logic [11:0] REG_FRAME_COUNT = 12'h030;
+  localparam logic [11:0] REG_ERROR       = 12'h034;
+  localparam logic [11:0] REG_IRQ_STATUS  = 12'h038;
+  localparam logic [11:0] REG_IRQ_ENABLE  = 12'h03C;
+
+  localparam logic [31:0] ID_VALUE = 32'h444D_4501;
+
+  // STATUS fields
+  localparam logic [31:0] STATUS_RUNNING = 32'h2;
+  localparam logic [31:0] STATUS_PENDING = 32'h4;
+
+  // Frame values in the order of the case index (CTRL first)
+  localparam logic [11:0] VALUE_REG [8] = '{REG_CTRL, REG_FRAME_SIZE, REG_ACTIVE_X, REG_ACTIVE_Y,
+                                            REG_PENALTY, REG_STEP, REG_DEPTH, REG_PAN_SET};
+
+  // Clocks and resets
+  real  period_ns = 1.1223;
+  real  skew_ns   = 0.14;
+  logic clk         = 1'b0;
+  logic apb_pclk    = 1'b0;
+  logic rst_n       = 1'b0;
+  logic apb_presetn = 1'b0;
+
+  // Ports of the design
+  logic         wf_valid = 1'b0;
+  logic         wf_sof   = 1'b0;
+  logic [255:0] wf_data  = '0;
+  wire          wf_ready;
+  logic         cw_valid = 1'b0;
+  logic         cw_sof   = 1'b0;
+  logic [127:0] cw_data  = '0;
+  wire          cw_ready;
+  logic         pr_valid = 1'b0;
+  logic         pr_sof   = 1'b0;
+  logic [63:0]  pr_data  = '0;
+  wire          pr_ready;
+  wire          nr_valid;
+  wire          nr_sof;
+  wire  [63:0]  nr_data;
+  logic         nr_ready = 1'b0;
+  wire          dp_valid;
+  wire          dp_sof;
+  wire  [31:0]  dp_data;
+  logic         dp_ready = 1'b0;
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  wire  [31:0]  apb_prdata;
+  wire          apb_pready;
+  wire          apb_pslverr;
+  wire          apb_irq;
+  logic         scan_en   = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in   = '0;
+  wire  [15:0]  scan_out;
+
+  dme dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .wf_valid    (wf_valid),
+    .wf_ready    (wf_ready),
+    .wf_sof      (wf_sof),
+    .wf_data     (wf_data),
+    .cw_valid    (cw_valid),
+    .cw_ready    (cw_ready),
+    .cw_sof      (cw_sof),
+    .cw_data     (cw_data),
+    .pr_valid    (pr_valid),
+    .pr_ready    (pr_ready),
+    .pr_sof      (pr_sof),
+    .pr_data     (pr_data),
+    .nr_valid    (nr_valid),
+    .nr_ready    (nr_ready),
+    .nr_sof      (nr_sof),
+    .nr_data     (nr_data),
+    .dp_valid    (dp_valid),
+    .dp_ready    (dp_ready),
+    .dp_sof      (dp_sof),
+    .dp_data     (dp_data),
+    .apb_pclk    (apb_pclk),
+    .apb_presetn (apb_presetn),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .apb_irq     (apb_irq),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // Case data
+  logic [31:0]  index_mem [0:INDEX_DEPTH-1];
+  logic [127:0] cw_mem [0:CW_DEPTH-1];
+  logic [255:0] wf_mem [0:WF_DEPTH-1];
+  logic [63:0]  pr_mem [0:REC_DEPTH-1];
+  logic [63:0]  nr_mem [0:REC_DEPTH-1];
+  logic [31:0]  dp_mem [0:DP_DEPTH-1];
+
+  int          frames = 0;
+  int          total_blocks = 0;
+  logic [31:0] frame_flags [MAX_FRAMES];
+  logic [31:0] frame_value [MAX_FRAMES][8];
+  logic [31:0] exp_pan [MAX_FRAMES];
+  logic [31:0] exp_count [MAX_FRAMES];
+  logic [31:0] exp_error [MAX_FRAMES];
+  int          frame_width [MAX_FRAMES];
+  int          frame_height [MAX_FRAMES];
+  int          beats [5][MAX_FRAMES];
+  int          first [5][MAX_FRAMES];
+
+  // Run settings
+  string       test_name = "workload";
+  string       case_name = "workload";
+  int          seed = 1;
+  int          source_traffic = FULL;
+  int          fill_traffic = FULL;
+  int          sink_traffic = FULL;
+  bit          early_gate = 1'b0;
+  logic [31:0] irq_enable = 32'h1;
+  int          junk_before [3][MAX_FRAMES];
+  int          extra_sof_at [3][MAX_FRAMES];
+  int unsigned rng [8];
+
+  // State common to the stream processes and the register sequence
+  longint cycle = 0;
+  longint last_progress = 0;
+  string  phase = "power-on reset";
+  int     errors = 0;
+  bit     seg_open [MAX_FRAMES];
+  bit     gate [MAX_FRAMES];
+  bit     started [MAX_FRAMES];
+  int     taken [3][MAX_FRAMES];
+  bit     source_done [3];
+  int     in_beats = 0;
+  int     seg_base = 0;
+  int     jump_frame = 0;
+  bit     hold_cw = 1'b0;
+  bit     core_released = 1'b0;
+  bit     apb_released = 1'b0;
+  int     out_frame [2];
+  int     out_beat [2];
+  longint nr_cycle [0:REC_DEPTH-1];
+  int     apb_resets = 0;
+  int     commits = 0;
+
+  function automatic void fail(input string msg);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", $realtime, msg);
+    if (errors >= 10) begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+  endfunction
+
+  // The simulation stops at the end of the time step, so the caller is parked until then.
+  task automatic abort_run(input string msg);
+    $display("BENCH FAIL %s", msg);
+    $finish;
+    forever #1000.0;
+  endtask
+
+  function automatic bit new_segment(input int f);
+    return frame_flags[f][0];
+  endfunction
+
+  function automatic bit uses_prior(input int f);
+    return frame_flags[f][1];
+  endfunction
+
+  function automatic bit has_commit(input int f);
+    return frame_flags[f][2];
+  endfunction
+
+  // Random numbers, one generator per user so that runs repeat exactly
+  task automatic rnd(input int which, output int unsigned value);
+    int unsigned x;
+    x = rng[which];
+    x ^= x << 13;
+    x ^= x >> 17;
+    x ^= x << 5;
+    rng[which] = x;
+    value = x;
+  endtask
+
+  // Case loading
+  function automatic int count_lines(input string path);
+    int    fd;
+    int    n;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0) return -1;
+    n = 0;
+    while ($fgets(line, fd) > 0)
+      if (line.len() > 0 && line[0] != "\n" && line[0] != "/" && line[0] != " ") n++;
+    $fclose(fd);
+    return n;
+  endfunction
+
+  task automatic load_file(input string name, input int needed, input int depth);
+    string path;
+    int    lines;
+    path = {"tests/cases/", case_name, "/", name};
+    lines = count_lines(path);
+    if (lines < 0) begin
+      abort_run($sformatf("cannot open %s", path));
+      return;
+    end
+    if (lines < needed || lines > depth) begin
+      abort_run($sformatf("%s has %0d lines, the index needs %0d and the bench holds %0d", path, lines, needed, depth));
+      return;
+    end
+    case (name)
+      "index.hex": $readmemh(path, index_mem);
+      "cw.hex":    $readmemh(path, cw_mem);
+      "wf.hex":    $readmemh(path, wf_mem);
+      "pr.hex":    $readmemh(path, pr_mem);
+      "nr.hex":    $readmemh(path, nr_mem);
+      "dp.hex":    $readmemh(path, dp_mem);
+      default:     abort_run($sformatf("no memory for %s", name));
+    endcase
+  endtask
+
+  task automatic load_case();
+    int          total [5];
+    int          entry;
+    int          strips;
+    logic [31:0] offset;
+    load_file("index.hex", 1, INDEX_DEPTH);
+    frames = index_mem[0];
+    if (frames < 1 || frames > MAX_FRAMES) begin
+      abort_run($sformatf("case %s has %0d frames", case_name, frames));
+      return;
+    end
+    load_file("index.hex", 1 + 16 * frames, INDEX_DEPTH);
+    total = '{default: 0};
+    total_blocks = 0;
+    for (int f = 0; f < frames; f++) begin
+      entry = 1 + 16 * f;
+      frame_flags[f] = index_mem[entry];
+      for (int v = 0; v < 8; v++) frame_value[f][v] = index_mem[entry + 1 + v];
+      exp_pan[f] = index_mem[entry + 14];
+      exp_count[f] = index_mem[entry + 15];
+      exp_error[f] = '0;
+      frame_width[f] = int'(frame_value[f][1][9:0]);
+      frame_height[f] = int'(frame_value[f][1][25:16]);
+      if (frame_width[f] < 8 || frame_width[f] % 4 != 0 || frame_height[f] < 1)
+        abort_run($sformatf("frame %0d of case %s is %0d x %0d blocks", f, case_name,
+                            frame_width[f], frame_height[f]));
+      if (f == 0 && !(new_segment(0) && has_commit(0)))
+        abort_run("the first frame of a case must start a segment and commit");
+      if (new_segment(f) && (!has_commit(f) || uses_prior(f)))
+        abort_run($sformatf("frame %0d starts a segment without a commit or with prior records", f));
+      if (!frame_value[f][0][0])
+        abort_run($sformatf("frame %0d has CTRL.enable clear", f));
+      strips = (4 * frame_width[f] + 31) / 32;
+      beats[CW][f] = 4 * frame_width[f] * frame_height[f];
+      beats[WF][f] = 32 * strips * frame_height[f];
+      beats[PR][f] = uses_prior(f) ? frame_width[f] * frame_height[f] / 2 : 0;
+      beats[NR][f] = frame_width[f] * frame_height[f] / 2;
+      beats[DP][f] = frame_width[f] * frame_height[f] / 4;
+      total_blocks += frame_width[f] * frame_height[f];
+      for (int s = CW; s <= DP; s++) begin
+        offset = index_mem[entry + 9 + s];
+        if (beats[s][f] == 0) begin
+          first[s][f] = total[s];
+          continue;
+        end
+        if (offset != total[s])
+          abort_run($sformatf("frame %0d: stream %0d starts at %0d, expected %0d", f, s, offset, total[s]));
+        first[s][f] = total[s];
+        total[s] += beats[s][f];
+      end
+    end
+    load_file("cw.hex", total[CW], CW_DEPTH);
+    load_file("wf.hex", total[WF], WF_DEPTH);
+    load_file("pr.hex", total[PR], REC_DEPTH);
+    load_file("nr.hex", total[NR], REC_DEPTH);
+    load_file("dp.hex", total[DP], DP_DEPTH);
+    $display("case %s: %0d frames, %0d blocks, %0d cw, %0d wf, %0d pr, %0d nr and %0d dp beats",
+             case_name, frames, total_blocks, total[CW], total[WF], total[PR], total[NR], total[DP]);
+  endtask
+
+  // Handshakes seen at the last clock edge
+  logic cw_fire = 1'b0;
+  logic wf_fire = 1'b0;
+  logic pr_fire = 1'b0;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    cw_fire <= cw_valid && cw_ready === 1'b1;
+    wf_fire <= wf_valid && wf_ready === 1'b1;
+    pr_fire <= pr_valid && pr_ready === 1'b1;
+  end
+
+  function automatic logic fired(input int s);
+    case (s)
+      CW:      return cw_fire;
+      WF:      return wf_fire;
+      default: return pr_fire;
+    endcase
+  endfunction
+
+  task automatic put(input int s, input logic valid, input logic sof, input logic [255:0] word);
+    case (s)
+      CW: begin
+        cw_valid = valid;
+        cw_sof   = sof;
+        cw_data  = word[127:0];
+      end
+      WF: begin
+        wf_valid = valid;
+        wf_sof   = sof;
+        wf_data  = word;
+      end
+      default: begin
+        pr_valid = valid;
+        pr_sof   = sof;
+        pr_data  = word[63:0];
+      end
+    endcase
+  endtask
+
+  function automatic logic [255:0] beat_word(input int s, input int i);
+    case (s)
+      CW:      return {128'b0, cw_mem[i]};
+      WF:      return wf_mem[i];
+      default: return {192'b0, pr_mem[i]};
+    endcase
+  endfunction
+
+  // Whether stream s may offer its next item of frame f (beat k, or a junk beat before beat 0)
+  function automatic bit may_offer(input int s, input int f, input int k, input int junk);
+    if (!seg_open[f]) return 1'b0;
+    // The memory fabric sends prior records only once the frame before has produced them.
+    if (s == PR && k == 0 && junk == 0 && f > 0 && beats[PR][f-1] == 0 && !started[f]) return 1'b0;
+    if (k > 0 && !gate[f]) return 1'b0;
+    if (s == CW && k > 0 && hold_cw) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic next_gap(input int s, inout int gap, inout int burst);
+    int unsigned r;
+    gap = 0;
+    if (s == WF && fill_traffic == RANDOM) begin
+      // Bursts of 1 to 16 beats, each followed by a gap of twice its length on average,
+      // so the fill averages one beat every three cycles.
+      if (burst > 0) burst--;
+      else begin
+        rnd(s, r);
+        burst = int'(r % 16);
+        rnd(s, r);
+        gap = int'(r % (4 * (burst + 1) + 1));
+      end
+    end else if (s != WF && source_traffic == RANDOM) begin
+      rnd(s, r);
+      if (r % 3 == 0) gap = 1 + int'((r >> 8) % 8);
+    end
+  endtask
+
+  // Stream source: frame by frame, beat by beat, with sof on each frame's first beat
+  task automatic source(input int s);
+    int          f;
+    int          k;
+    int          junk;
+    int          gap;
+    int          burst;
+    bit          busy;
+    bit          busy_junk;
+    int unsigned r;
+    logic [255:0] word;
+    f = 0;
+    k = 0;
+    junk = 0;
+    gap = 0;
+    burst = 0;
+    busy = 1'b0;
+    busy_junk = 1'b0;
+    put(s, 1'b0, 1'b0, '0);
+    forever begin
+      @(posedge clk);
+      #(skew_ns);
+
+      // beat moved
+      if (busy && fired(s)) begin
+        busy = 1'b0;
+        last_progress = cycle;
+        in_beats++;
+        started[f] = 1'b1;
+        if (busy_junk) junk++;
+        else begin
+          k++;
+          taken[s][f] = k;
+        end
+        next_gap(s, gap, burst);
+      end
+
+      // frame abandoned by a core reset
+      if (f < seg_base) begin
+        busy = 1'b0;
+        f = seg_base;
+        k = 0;
+        junk = 0;
+        gap = 0;
+      end
+
+      // next beat
+      if (!busy) begin
+        while (f < frames && k >= beats[s][f]) begin
+          f++;
+          k = 0;
+          junk = 0;
+        end
+        source_done[s] = (f >= frames);
+        if (f >= frames || !may_offer(s, f, k, junk)) put(s, 1'b0, 1'b0, '0);
+        else if (gap > 0) begin
+          gap--;
+          put(s, 1'b0, 1'b0, '0);
+        end else begin
+          busy = 1'b1;
+          busy_junk = (k == 0 && junk < junk_before[s][f]);
+          if (busy_junk) begin
+            for (int i = 0; i < 8; i++) begin
+              rnd(5, r);
+              word[32*i +: 32] = r;
+            end
+            put(s, 1'b1, 1'b0, word);
+          end else begin
+            put(s, 1'b1, k == 0 || k == extra_sof_at[s][f], beat_word(s, first[s][f] + k));
+          end
+        end
+      end
+    end
+  endtask
+
+  // Sink ready patterns
+  task automatic sink(input int s);
+    int          stall;
+    int unsigned r;
+    logic        ready;
+    stall = 0;
+    forever begin
+      @(posedge clk);
+      #(skew_ns);
+      if (!core_released) ready = 1'b0;
+      else if (sink_traffic == FULL) ready = 1'b1;
+      else if (stall > 0) begin
+        stall--;
+        ready = 1'b0;
+      end else begin
+        rnd(s, r);
+        // Now and then a stall, and rarely one long enough to fill this output's queue
+        // while the other output keeps flowing, so that the search must stop.
+        if (r % 1499 == 0) begin
+          stall = 400 + int'((r >> 12) % 1000);
+          ready = 1'b0;
+        end else if (r % 89 == 0) begin
+          stall = 20 + int'((r >> 8) % 180);
+          ready = 1'b0;
+        end else ready = ((r >> 4) % 4) != 0;
+      end
+      if (s == NR) nr_ready = ready;
+      else dp_ready = ready;
+    end
+  endtask
+
+  // Output checks
+  function automatic void take_output(input int o, input logic [63:0] data, input logic sof);
+    int          s;
+    int          f;
+    int          k;
+    int          blocks;
+    int          block;
+    string       name;
+    logic [63:0] expected;
+    s = (o == 0) ? NR : DP;
+    name = (o == 0) ? "nr" : "dp";
+    f = out_frame[o];
+    k = out_beat[o];
+    last_progress = cycle;
+    if (f >= frames) begin
+      fail($sformatf("%s beat after the last frame of the case: %h sof %b", name, data, sof));
+      return;
+    end
+    expected = (o == 0) ? nr_mem[first[NR][f] + k] : {32'b0, dp_mem[first[DP][f] + k]};
+    if (data !== expected || sof !== (k == 0)) begin
+      blocks = (o == 0) ? 2 : 4;
+      block = k * blocks;
+      fail($sformatf("%s beat %0d of frame %0d (blocks %0d to %0d, row %0d, column %0d): got %h sof %b, expected %h sof %b",
+                     name, k, f, block, block + blocks - 1, block / frame_width[f], block % frame_width[f],
+                     data, sof, expected, k == 0));
+    end
+    if (o == 0) nr_cycle[first[NR][f] + k] = cycle;
+    k++;
+    if (k == beats[s][f]) begin
+      f++;
+      k = 0;
+    end
+    out_frame[o] = f;
+    out_beat[o] = k;
+  endfunction
+
+  always @(posedge clk) begin
+    if (core_released) begin
+      if (nr_valid === 1'b1 && nr_ready) take_output(0, nr_data, nr_sof);
+      if (dp_valid === 1'b1 && dp_ready) take_output(1, {32'b0, dp_data}, dp_sof);
+    end
+    // After a core reset the abandoned frame's beats so far must have been a prefix
+    // of the expected ones, which take_output has checked beat by beat.
+    for (int o = 0; o < 2; o++)
+      if (out_frame[o] < jump_frame) begin
+        $display("frame %0d abandoned by the core reset after %0d of %0d %s beats, all as expected",
+                 out_frame[o], out_beat[o], beats[o == 0 ? NR : DP][out_frame[o]], o == 0 ? "nr" : "dp");
+        out_frame[o] = jump_frame;
+        out_beat[o] = 0;
+      end
+  end
+
+  // Protocol and reset assertions, core side
+  logic [4:0]  rst_history = '1;
+  int          core_x_wait = 0;
+  bit          core_x_armed = 1'b0;
+  logic        nr_stalled = 1'b0;
+  logic        dp_stalled = 1'b0;
+  logic        nr_sof_q = 1'b0;
+  logic        dp_sof_q = 1'b0;
+  logic [63:0] nr_data_q = '0;
+  logic [31:0] dp_data_q = '0;
+
+  always @(posedge clk) begin
+    rst_history <= {rst_history[3:0], rst_n};
+
+    // nothing moves from the internal reset on
+    if (rst_history == 5'b0 && !rst_n &&
+        (wf_ready !== 1'b0 || cw_ready !== 1'b0 || pr_ready !== 1'b0 || nr_valid !== 1'b0 || dp_valid !== 1'b0))
+      $error("a ready or valid is high during the core reset: wf %b cw %b pr %b nr %b dp %b",
+             wf_ready, cw_ready, pr_ready, nr_valid, dp_valid);
+
+    // output valid and data hold until the beat moves
+    if (rst_history == 5'b11111 && rst_n) begin
+      if (nr_stalled) begin
+        assert (nr_valid === 1'b1) else $error("nr_valid fell without a handshake");
+        assert (nr_data === nr_data_q && nr_sof === nr_sof_q) else $error("nr data changed while stalled");
+      end
+      if (dp_stalled) begin
+        assert (dp_valid === 1'b1) else $error("dp_valid fell without a handshake");
+        assert (dp_data === dp_data_q && dp_sof === dp_sof_q) else $error("dp data changed while stalled");
+      end
+    end
+    nr_stalled <= nr_valid === 1'b1 && nr_ready !== 1'b1 && rst_n;
+    dp_stalled <= dp_valid === 1'b1 && dp_ready !== 1'b1 && rst_n;
+    nr_data_q <= nr_data;
+    nr_sof_q <= nr_sof;
+    dp_data_q <= dp_data;
+    dp_sof_q <= dp_sof;
+
+    // no unknown output once the first reset has been released for 20 cycles
+    if (core_released && !core_x_armed) begin
+      core_x_wait <= core_x_wait + 1;
+      if (core_x_wait >= 20) core_x_armed <= 1'b1;
+    end
+    if (core_x_armed &&
+        $isunknown({wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, dp_valid, dp_sof, dp_data, scan_out}))
+      $error("unknown value on a core output: ready wf %b cw %b pr %b, nr %b %b %h, dp %b %b %h, scan %h",
+             wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, dp_valid, dp_sof, dp_data, scan_out);
+  end
+
+  // Protocol and reset assertions, APB side
+  logic [4:0] presetn_history = '1;
+  int         apb_x_wait = 0;
+  bit         apb_x_armed = 1'b0;
+
+  always @(posedge apb_pclk) begin
+    presetn_history <= {presetn_history[3:0], apb_presetn};
+    if (presetn_history == 5'b0 && !apb_presetn && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
+      $error("apb_pready or apb_irq high during the APB reset: pready %b irq %b", apb_pready, apb_irq);
+    if (apb_released && !apb_x_armed) begin
+      apb_x_wait <= apb_x_wait + 1;
+      if (apb_x_wait >= 20) apb_x_armed <= 1'b1;
+    end
+    if (apb_x_armed && $isunknown({apb_prdata, apb_pready, apb_pslverr, apb_irq}))
+      $error("unknown value on an APB output: prdata %h pready %b pslverr %b irq %b",
+             apb_prdata, apb_pready, apb_pslverr, apb_irq);
+    if (apb_x_armed && !(apb_psel && !apb_pwrite) && apb_prdata !== 32'h0)
+      $error("apb_prdata is %h outside a read access", apb_prdata);
+  end
+
+  // Watchdog
+  task automatic watchdog();
+    longint limit;
+    limit = 300000 + 100 * longint'(total_blocks);
+    forever begin
+      @(posedge clk);
+      if (cycle - last_progress > STALL_LIMIT || cycle > limit) begin
+        $display("watchdog at cycle %0d: %0d cycles without a beat or register access, while %s",
+                 cycle, cycle - last_progress, phase);
+        for (int s = CW; s <= PR; s++)
+          $display("  %s source: %s", s == CW ? "cw" : s == WF ? "wf" : "pr",
+                   source_done[s] ? "done" : "busy");
+        $display("  nr at frame %0d beat %0d, dp at frame %0d beat %0d",
+                 out_frame[0], out_beat[0], out_frame[1], out_beat[1]);
+        abort_run("watchdog");
+      end
+    end
+  endtask
+
+  // APB master
+  task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic slverr, input bit now = 1'b0);
+    if (!now) begin
+      @(posedge apb_pclk);
+      #1.0;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : 32'h0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    do @(posedge apb_pclk); while (apb_pready !== 1'b1);
+    rdata = apb_prdata;
+    slverr = apb_pslverr;
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  function automatic logic unmapped(input logic [11:0] addr);
+    return addr[11:2] > 10'h00F;
+  endfunction
+
+  function automatic string reg_name(input logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      REG_ID:          return "ID";
+      REG_CTRL:        return "CTRL";
+      REG_COMMIT:      return "COMMIT";
+      REG_FRAME_SIZE:  return "FRAME_SIZE";
+      REG_ACTIVE_X:    return "ACTIVE_X";
+      REG_ACTIVE_Y:    return "ACTIVE_Y";
+      REG_PENALTY:     return "PENALTY";
+      REG_STEP:        return "STEP";
+      REG_DEPTH:       return "DEPTH";
+      REG_PAN_SET:     return "PAN_SET";
+      REG_STATUS:      return "STATUS";
+      REG_PAN:         return "PAN";
+      REG_FRAME_COUNT: return "FRAME_COUNT";
+      REG_ERROR:       return "ERROR";
+      REG_IRQ_STATUS:  return "IRQ_STATUS";
+      REG_IRQ_ENABLE:  return "IRQ_ENABLE";
+      default:         return $sformatf("address %h", addr);
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_mask(input logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      REG_ID:          return 32'hFFFF_FFFF;
+      REG_CTRL:        return 32'h0000_0007;
+      REG_COMMIT:      return 32'h0000_0001;
+      REG_FRAME_SIZE:  return 32'h03FF_03FC;
+      REG_ACTIVE_X:    return 32'h03FF_03FF;
+      REG_ACTIVE_Y:    return 32'h03FF_03FF;
+      REG_PENALTY:     return 32'hFFFF_FFFF;
+      REG_STEP:        return 32'h0000_00FF;
+      REG_DEPTH:       return 32'hFFFF_0FFF;
+      REG_PAN_SET:     return 32'h0000_1F7F;
+      REG_STATUS:      return 32'h0000_0007;
+      REG_PAN:         return 32'h0000_1F7F;
+      REG_FRAME_COUNT: return 32'h0000_FFFF;
+      REG_ERROR:       return 32'h0000_003F;
+      REG_IRQ_STATUS:  return 32'h0000_0003;
+      REG_IRQ_ENABLE:  return 32'h0000_0003;
+      default:         return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] reg_reset(input logic [11:0] addr);
+    case ({addr[11:2], 2'b00})
+      REG_ID:          return ID_VALUE;
+      REG_FRAME_SIZE:  return 32'h021C_03C0;
+      REG_ACTIVE_X:    return 32'h03C0_0000;
+      REG_ACTIVE_Y:    return 32'h021C_0000;
+      REG_PENALTY:     return 32'h0C08_1000;
+      REG_STEP:        return 32'h0000_0002;
+      REG_DEPTH:       return 32'h0080_0210;
+      default:         return 32'h0;
+    endcase
+  endfunction
+
+  task automatic reg_write(input logic [11:0] addr, input logic [31:0] data, input bit now = 1'b0);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_access(1'b1, addr, data, rdata, slverr, now);
+    if (slverr !== unmapped(addr))
+      fail($sformatf("write of %s: pslverr %b", reg_name(addr), slverr));
+  endtask
+
+  task automatic reg_read(input logic [11:0] addr, output logic [31:0] data, input bit now = 1'b0);
+    logic slverr;
+    apb_access(1'b0, addr, 32'h0, data, slverr, now);
+    if (slverr !== unmapped(addr))
+      fail($sformatf("read of %s: pslverr %b", reg_name(addr), slverr));
+    else if (unmapped(addr) && data !== 32'h0)
+      fail($sformatf("read of unmapped %s returned %h", reg_name(addr), data));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] addr, input logic [31:0] value, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== value)
+      fail($sformatf("%s: %s reads %h, expected %h", what, reg_name(addr), data, value));
+  endtask
+
+  // Register sequences
+  task automatic program_frame(input int f, input bit commit);
+    for (int v = 1; v < 8; v++) reg_write(VALUE_REG[v], frame_value[f][v]);
+    reg_write(REG_IRQ_ENABLE, irq_enable);
+    reg_write(REG_CTRL, frame_value[f][0]);
+    if (commit) begin
+      reg_write(REG_COMMIT, 32'h1);
+      commits++;
+    end
+  endtask
+
+  task automatic verify_program(input int f, input string what);
+    for (int v = 0; v < 8; v++)
+      reg_expect(VALUE_REG[v], frame_value[f][v] & reg_mask(VALUE_REG[v]), what);
+    reg_expect(REG_IRQ_ENABLE, irq_enable, what);
+  endtask
+
+  task automatic check_reset_values(input bit power_on, input bit skip_irq_enable, input string what);
+    logic [31:0] status;
+    reg_expect(REG_ID, ID_VALUE, what);
+    for (int v = 0; v < 8; v++) reg_expect(VALUE_REG[v], reg_reset(VALUE_REG[v]), what);
+    reg_expect(REG_COMMIT, 32'h0, what);
+    if (!skip_irq_enable) reg_expect(REG_IRQ_ENABLE, 32'h0, what);
+    reg_expect(REG_ERROR, 32'h0, what);
+    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    reg_read(REG_STATUS, status);
+    // After an APB reset alone, running, PAN and FRAME_COUNT wait for the next transfer.
+    if (power_on ? status !== 32'h0 : (status & ~STATUS_RUNNING) !== 32'h0)
+      fail($sformatf("%s: STATUS reads %h", what, status));
+    if (power_on) begin
+      reg_expect(REG_PAN, 32'h0, what);
+      reg_expect(REG_FRAME_COUNT, 32'h0, what);
+    end
+  endtask
+
+  // STATUS.running is the core's enable at the last transfer. The transfer that starts the
+  // first frame of a segment may report the enable from before or after it, so running is
+  // compared only from a segment's second frame on.
+  task automatic expect_status(input logic [31:0] value, input bit running_known, input string what);
+    logic [31:0] data;
+    logic [31:0] mask;
+    mask = running_known ? 32'h7 : ~STATUS_RUNNING & 32'h7;
+    reg_read(REG_STATUS, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: STATUS reads %h, expected %h", what, data, value & mask));
+  endtask
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_irq();
+    while (apb_irq !== 1'b1) @(posedge apb_pclk);
+  endtask
+
+  task automatic wait_started(input int f);
+    phase = $sformatf("waiting for frame %0d to start", f);
+    while (!started[f]) @(posedge clk);
+  endtask
+
+  task automatic wait_outputs(input int f);
+    phase = $sformatf("waiting for the outputs of the frames before frame %0d", f);
+    while (out_frame[0] < f || out_frame[1] < f) @(posedge clk);
+  endtask
+
+  // Core reset: abandon what runs, program frame f during the reset, and release it with
+  // frame f's first beats already offered.
+  task automatic core_reset(input int f);
+    logic [31:0] status;
+    int          polls;
+    phase = $sformatf("core reset before frame %0d", f);
+    seg_base = f;
+    @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    polls = 0;
+    do begin
+      reg_read(REG_STATUS, status);
+      polls++;
+    end while (!status[0] && polls < 20);
+    if (!status[0]) fail("STATUS.core_reset stays 0 during the core reset");
+    program_frame(f, 1'b0);
+    for (int g = f; g < frames && (g == f || !new_segment(g)); g++) seg_open[g] = 1'b1;
+    wait_cycles(3);
+    #(0.5 * period_ns);
+    rst_n = 1'b1;
+    jump_frame = f;
+  endtask
+
+  // APB reset in the middle of frame f: registers return to their reset values while the
+  // core carries on, then frame f+1's values are written again and committed.
+  task automatic apb_reset(input int f, input bit write_first);
+    logic [31:0] data;
+    phase = $sformatf("APB reset in frame %0d", f);
+    while (taken[CW][f] < beats[CW][f] / 4) @(posedge clk);
+    @(posedge apb_pclk);
+    #3.3;
+    apb_presetn = 1'b0;
+    apb_resets++;
+    $display("APB reset %0d in frame %0d, after %0d commits", apb_resets, f, commits);
+    repeat (8) @(posedge apb_pclk);
+    // Hold back the current windows so that the frame cannot end before the commit below.
+    hold_cw = 1'b1;
+    #1.0;
+    apb_presetn = 1'b1;
+    if (write_first) reg_write(REG_IRQ_ENABLE, irq_enable, 1'b1);
+    else begin
+      reg_read(REG_ID, data, 1'b1);
+      if (data !== ID_VALUE) fail($sformatf("first read after the APB reset: ID reads %h", data));
+    end
+    check_reset_values(1'b0, write_first, "after the APB reset");
+    if (write_first) reg_expect(REG_IRQ_ENABLE, irq_enable, "write in the first cycle after the APB reset");
+    if (f + 1 < frames && !new_segment(f + 1)) begin
+      program_frame(f + 1, 1'b1);
+      verify_program(f + 1, "rewrite after the APB reset");
+      reg_expect(REG_COMMIT, 32'h1, "commit pending after the APB reset");
+      expect_status(STATUS_PENDING, 1'b0, "commit pending after the APB reset");
+    end else reg_write(REG_IRQ_ENABLE, irq_enable);
+    hold_cw = 1'b0;
+  endtask
+
+  // End of frame f: IRQ_STATUS.frame, then FRAME_COUNT, PAN and ERROR as the case gives them
+  task automatic check_frame(input int f);
+    logic [31:0] status;
+    logic [31:0] low;
+    phase = $sformatf("waiting for the end of frame %0d", f);
+    if (irq_enable[0]) begin
+      do begin
+        wait_irq();
+        reg_read(REG_IRQ_STATUS, status);
+      end while (!status[0]);
+    end else begin
+      do reg_read(REG_IRQ_STATUS, status); while (!status[0]);
+      repeat (4) begin
+        @(posedge apb_pclk);
+        if (apb_irq !== 1'b0) fail("apb_irq is high while IRQ_ENABLE is clear");
+      end
+      reg_write(REG_IRQ_ENABLE, 32'h1);
+      repeat (3) @(posedge apb_pclk);
+      if (apb_irq !== 1'b1) fail("apb_irq stays low after IRQ_ENABLE.frame is set");
+      reg_write(REG_IRQ_STATUS, 32'h0);
+      reg_expect(REG_IRQ_STATUS, status, "IRQ_STATUS after writing 0");
+      if (apb_irq !== 1'b1) fail("apb_irq fell after writing 0 to IRQ_STATUS");
+      irq_enable = 32'h1;
+    end
+    phase = $sformatf("checking frame %0d", f);
+    if (status !== {30'b0, exp_error[f] != 0, 1'b1})
+      fail($sformatf("frame %0d: IRQ_STATUS reads %h", f, status));
+    reg_expect(REG_FRAME_COUNT, exp_count[f], $sformatf("frame %0d", f));
+    reg_expect(REG_PAN, exp_pan[f], $sformatf("frame %0d", f));
+    reg_expect(REG_ERROR, exp_error[f], $sformatf("frame %0d", f));
+    if (exp_error[f] != 0) begin
+      low = exp_error[f] & -exp_error[f];
+      reg_write(REG_ERROR, low);
+      reg_expect(REG_ERROR, exp_error[f] & ~low, "ERROR after clearing its lowest bit");
+      reg_write(REG_ERROR, 32'h0);
+      reg_expect(REG_ERROR, exp_error[f] & ~low, "ERROR after writing 0");
+      reg_write(REG_ERROR, exp_error[f] & ~low);
+      reg_expect(REG_ERROR, 32'h0, "ERROR after clearing every bit");
+    end
+    reg_write(REG_IRQ_STATUS, status);
+    reg_expect(REG_IRQ_STATUS, 32'h0, $sformatf("frame %0d, after clearing", f));
+    repeat (2) @(posedge apb_pclk);
+    if (apb_irq !== 1'b0) fail($sformatf("apb_irq stays high after IRQ_STATUS is cleared in frame %0d", f));
+    $display("frame %0d complete at %0.1f ns: FRAME_COUNT %0d, PAN %h, ERROR %h", f, $realtime,
+             exp_count[f], exp_pan[f], exp_error[f]);
+  endtask
+
+  // Register checks with the core idle, before any commit
+  task automatic check_registers_idle();
+    logic [31:0] patterns [4];
+    logic [11:0] writable [9];
+    logic [11:0] readonly [4];
+    logic [11:0] unmapped_addr [5];
+    logic [31:0] data;
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+    writable = '{REG_CTRL, REG_FRAME_SIZE, REG_ACTIVE_X, REG_ACTIVE_Y, REG_PENALTY, REG_STEP,
+                 REG_DEPTH, REG_PAN_SET, REG_IRQ_ENABLE};
+    readonly = '{REG_ID, REG_STATUS, REG_PAN, REG_FRAME_COUNT};
+    unmapped_addr = '{12'h040, 12'h07C, 12'h404, 12'h804, 12'hFFC};
+    phase = "register checks";
+
+    // reset values, once the initial transfer is over
+    repeat (30) @(posedge apb_pclk);
+    check_reset_values(1'b1, 1'b0, "after the power-on reset");
+
+    // read/write masks
+    foreach (writable[i])
+      foreach (patterns[p]) begin
+        reg_write(writable[i], patterns[p]);
+        reg_expect(writable[i], patterns[p] & reg_mask(writable[i]), $sformatf("mask, pattern %h", patterns[p]));
+      end
+
+    // each register its own value, so that aliased addresses show
+    foreach (writable[i]) reg_write(writable[i], 32'h1111_1111 * (i + 1));
+    foreach (writable[i])
+      reg_expect(writable[i], (32'h1111_1111 * (i + 1)) & reg_mask(writable[i]), "distinct values");
+
+    // read-only and write-1-to-clear registers
+    foreach (readonly[i]) reg_write(readonly[i], 32'hFFFF_FFFF);
+    reg_expect(REG_ID, ID_VALUE, "ID after a write");
+    reg_expect(REG_STATUS, 32'h0, "STATUS after a write");
+    reg_expect(REG_PAN, 32'h0, "PAN after a write");
+    reg_expect(REG_FRAME_COUNT, 32'h0, "FRAME_COUNT after a write");
+    reg_write(REG_ERROR, 32'hFFFF_FFFF);
+    reg_expect(REG_ERROR, 32'h0, "ERROR after writing ones");
+    reg_write(REG_IRQ_STATUS, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after writing ones");
+    reg_write(REG_COMMIT, 32'h0);
+    reg_expect(REG_COMMIT, 32'h0, "COMMIT after writing 0");
+
+    // unmapped addresses answer with pslverr, read 0 and change nothing
+    foreach (unmapped_addr[i]) begin
+      reg_write(unmapped_addr[i], 32'hFFFF_FFFF);
+      reg_read(unmapped_addr[i], data);
+    end
+    foreach (writable[i])
+      reg_expect(writable[i], (32'h1111_1111 * (i + 1)) & reg_mask(writable[i]), "after unmapped writes");
+
+    // address bits 1..0 are ignored
+    reg_read(REG_ID | 12'h3, data);
+    if (data !== ID_VALUE) fail($sformatf("ID at byte offset 3 reads %h", data));
+    reg_write(REG_STEP | 12'h2, 32'h0000_0033);
+    reg_expect(REG_STEP, 32'h0000_0033, "STEP written at byte offset 2");
+
+    // CTRL.enable is set but nothing was committed, so no frame may start
+    reg_write(REG_IRQ_ENABLE, 32'h0);
+    repeat (100) @(posedge apb_pclk);
+    if (in_beats != 0) fail($sformatf("%0d input beats taken before any commit", in_beats));
+    reg_expect(REG_STATUS, 32'h0, "idle before any commit");
+    reg_expect(REG_FRAME_COUNT, 32'h0, "idle before any commit");
+    reg_expect(REG_IRQ_STATUS, 32'h0, "idle before any commit");
+    $display("register checks with the core idle done at %0.1f ns", $realtime);
+  endtask
+
+  // Values written without COMMIT while frame f runs must not reach the core at the next frame.
+  task automatic write_uncommitted(input int f);
+    logic [31:0] junk_values [8];
+    junk_values = '{32'h0000_0000, 32'h0002_0010, 32'h0003_0001, 32'h0001_0000,
+                    32'h0102_0304, 32'h0000_0007, 32'h10FF_0120, 32'h0000_0305};
+    phase = $sformatf("uncommitted writes in frame %0d", f);
+    for (int v = 0; v < 8; v++) reg_write(VALUE_REG[v], junk_values[v]);
+    for (int v = 0; v < 8; v++)
+      reg_expect(VALUE_REG[v], junk_values[v] & reg_mask(VALUE_REG[v]), "uncommitted write");
+    reg_expect(REG_COMMIT, 32'h0, "uncommitted write");
+    expect_status(STATUS_RUNNING, f > 0 && !new_segment(f), "uncommitted write");
+    $display("frame %0d: registers rewritten without COMMIT; frame %0d must keep the old values", f, f + 1);
+  endtask
+
+  // Frame sequence
+  task automatic run_frames();
+    bit          abandoned;
+    bit          uncommitted_done;
+    bit          pending_done;
+    logic [31:0] data;
+    uncommitted_done = 1'b0;
+    pending_done = 1'b0;
+    for (int f = 0; f < frames; f++) begin
+      abandoned = 1'b0;
+
+      // values of the frame
+      if (f == 0) begin
+        phase = "programming frame 0";
+        program_frame(0, 1'b1);
+      end else if (new_segment(f) && seg_base < f) begin
+        wait_outputs(f);
+        core_reset(f);
+      end
+
+      // frame started
+      wait_started(f);
+      phase = $sformatf("start of frame %0d", f);
+      if (f == 0 || new_segment(f)) begin
+        reg_expect(REG_FRAME_COUNT, 32'h0, $sformatf("start of segment at frame %0d", f));
+        reg_expect(REG_PAN, 32'h0, $sformatf("start of segment at frame %0d", f));
+        reg_write(REG_IRQ_STATUS, 32'h3);
+      end
+      expect_status(STATUS_RUNNING, f > 0 && !new_segment(f), $sformatf("start of frame %0d", f));
+
+      // Values of the next frame. Each stream holds back all but the first beat of this
+      // frame until gate[f] opens, so that a short frame cannot end before the commit has
+      // been written and the previous frame's registers have been read.
+      if (f + 1 < frames && !new_segment(f + 1)) begin
+        if (has_commit(f + 1)) begin
+          program_frame(f + 1, 1'b1);
+          reg_expect(REG_COMMIT, 32'h1, $sformatf("commit for frame %0d", f + 1));
+        end else if (test_name == "registers" && !uncommitted_done) begin
+          write_uncommitted(f);
+          uncommitted_done = 1'b1;
+        end else if (test_name == "registers" && !pending_done) begin
+          program_frame(f + 1, 1'b1);
+          reg_expect(REG_COMMIT, 32'h1, "COMMIT before the transfer");
+          expect_status(STATUS_RUNNING | STATUS_PENDING, f > 0 && !new_segment(f), "COMMIT before the transfer");
+          pending_done = 1'b1;
+        end
+      end
+      gate[f] = 1'b1;
+
+      // resets in mid-traffic
+      if (test_name == "resets") begin
+        if (f == 0 || f == 1 || f == 3) apb_reset(f, f != 1);
+        else if (f == 2) begin
+          phase = "waiting for the middle of frame 2";
+          while (out_frame[0] == 2 && out_beat[0] < beats[NR][2] / 2) @(posedge clk);
+          if (out_frame[0] != 2) fail("frame 2 ended before the core reset");
+          core_reset(3);
+          abandoned = 1'b1;
+        end
+      end
+
+      if (!abandoned) check_frame(f);
+      if (test_name == "registers" && pending_done && f + 1 < frames && !new_segment(f + 1) &&
+          !has_commit(f + 1)) begin
+        reg_read(REG_COMMIT, data);
+        if (data !== 32'h0) fail($sformatf("COMMIT reads %h after the transfer", data));
+      end
+    end
+    if (test_name == "registers" && !(uncommitted_done && pending_done))
+      fail("the case has fewer than two frames followed by an uncommitted frame of the same segment");
+  endtask
+
+  task automatic finish_run();
+    real    block_cycles;
+    int     f;
+    int     row_from;
+    int     row_to;
+    longint from_cycle;
+    longint to_cycle;
+    phase = "draining the outputs";
+    while (out_frame[0] < frames || out_frame[1] < frames ||
+           !source_done[CW] || !source_done[WF] || !source_done[PR])
+      @(posedge clk);
+    // a duplicated or late beat would show here
+    wait_cycles(300);
+    reg_expect(REG_ERROR, 32'h0, "end of run");
+    reg_expect(REG_STATUS, STATUS_RUNNING, "end of run");
+
+    // Throughput: cycles between the first nr beats of block rows H/4 and 3H/4 of the last
+    // frame, divided by the blocks between them. Sources are always valid and sinks always
+    // ready, and these rows lie clear of the frame's start and end.
+    if (test_name == "workload") begin
+      f = frames - 1;
+      row_from = frame_height[f] / 4;
+      row_to = 3 * frame_height[f] / 4;
+      from_cycle = nr_cycle[first[NR][f] + row_from * frame_width[f] / 2];
+      to_cycle = nr_cycle[first[NR][f] + row_to * frame_width[f] / 2];
+      block_cycles = real'(to_cycle - from_cycle) / real'((row_to - row_from) * frame_width[f]);
+      $display("FIGURE block_cycles %0.2f", block_cycles);
+    end
+
+    $display("%0d frames, %0d input beats, %0d cycles, %0d APB resets, %0d commits",
+             frames, in_beats, cycle, apb_resets, commits);
+    if (errors != 0) $display("BENCH FAIL (%0d errors)", errors);
+    else $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // Run settings of each test
+  task automatic configure();
+    for (int s = 0; s < 3; s++)
+      for (int f = 0; f < MAX_FRAMES; f++) begin
+        junk_before[s][f] = 0;
+        extra_sof_at[s][f] = -1;
+      end
+    case (test_name)
+      "workload":   early_gate = 1'b1;
+      "stalls": begin
+        source_traffic = RANDOM;
+        fill_traffic = RANDOM;
+        sink_traffic = RANDOM;
+        early_gate = 1'b1;
+      end
+      "vertical", "pan_limit", "narrow", "resets": ;
+      "still_full": early_gate = 1'b1;
+      // The fill never waits, so it runs as far ahead of the search as the strip table lets it.
+      "row_end": begin
+        sink_traffic = RANDOM;
+        early_gate = 1'b1;
+      end
+      "letterbox": begin
+        source_traffic = RANDOM;
+        sink_traffic = RANDOM;
+      end
+      "sof_errors": irq_enable = 32'h3;
+      "registers":  case_name = "narrow";
+      default:      abort_run($sformatf("unknown test %s", test_name));
+    endcase
+    if (test_name != "registers") case_name = test_name;
+  endtask
+
+  task automatic configure_frames();
+    for (int f = 0; f < frames; f++) begin
+      seg_open[f] = 1'b0;
+      gate[f] = 1'b0;
+      started[f] = 1'b0;
+      for (int s = 0; s < 3; s++) taken[s][f] = 0;
+    end
+    for (int f = 0; f < frames && (f == 0 || !new_segment(f)); f++) seg_open[f] = 1'b1;
+    // Throughput runs hold only the frames that the next frame's commit must wait for.
+    if (early_gate)
+      for (int f = 0; f < frames; f++)
+        gate[f] = !(f + 1 < frames && !new_segment(f + 1) && has_commit(f + 1));
+
+    // frames that the reset and register sequences rely on
+    if (test_name == "resets" &&
+        !(frames >= 5 && !new_segment(1) && !new_segment(2) && new_segment(3) && !new_segment(4)))
+      abort_run("the resets case needs a segment of three frames followed by one of two or more");
+    if (test_name == "sof_errors" && !(frames >= 2 && !new_segment(1) && uses_prior(1)))
+      abort_run("the sof_errors case needs a second frame that uses prior records");
+
+    // beats without sof before a frame, and an extra sof inside it
+    if (test_name == "sof_errors") begin
+      junk_before[CW][0] = 3;
+      junk_before[WF][0] = 2;
+      extra_sof_at[CW][0] = 5;
+      extra_sof_at[WF][0] = 33;
+      exp_error[0] = 32'h0F;
+      if (frames > 1) begin
+        extra_sof_at[CW][1] = 9;
+        exp_error[1] = 32'h02;
+        if (uses_prior(1)) begin
+          junk_before[PR][1] = 2;
+          extra_sof_at[PR][1] = 3;
+          exp_error[1] = 32'h32;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    out_frame = '{0, 0};
+    out_beat = '{0, 0};
+    source_done = '{1'b0, 1'b0, 1'b0};
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (period_ns < 0.2 || period_ns > 100.0) abort_run($sformatf("period_ns %f out of range", period_ns));
+    skew_ns = period_ns / 8.0;
+    for (int i = 0; i < 8; i++) rng[i] = ((32'h9E37_79B9 * (i + 1)) ^ (seed * 32'h85EB_CA6B)) | 32'h1;
+    configure();
+    load_case();
+    configure_frames();
+    $display("test %s on case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
+
+    // clocks, streams and watchdog
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      begin
+        #3.3;
+        forever #5.0 apb_pclk = ~apb_pclk;
+      end
+      source(CW);
+      source(WF);
+      source(PR);
+      sink(NR);
+      sink(DP);
+      watchdog();
+    join_none
+
+    // power-on reset, released apart on each side
+    repeat (4) @(posedge apb_pclk);
+    #2.3;
+    apb_presetn = 1'b1;
+    apb_released = 1'b1;
+    repeat (6) @(posedge clk);
+    #(0.37 * period_ns);
+    rst_n = 1'b1;
+    core_released = 1'b1;
+    last_progress = cycle;
+
+    if (test_name == "registers") begin
+      irq_enable = 32'h0;
+      check_registers_idle();
+    end
+    run_frames();
+    finish_run();
+  end
+
+endmodule
