@@ -355,8 +355,9 @@ progress, so that the core never takes half-written values.
    * - 0x028
      - ``STATUS``
      - RO
-     - 0 ``core_reset``: the core is in reset. 1 ``running``: the core's
-       ``enable`` at the last transfer. 2 ``commit_pending``.
+     - 0 ``core_reset``: the core is in reset. 1 ``running``: the
+       ``enable`` that the core holds after the last transfer. 2
+       ``commit_pending``.
    * - 0x02C
      - ``PAN``
      - RO
@@ -369,13 +370,14 @@ progress, so that the core never takes half-written values.
    * - 0x034
      - ``ERROR``
      - RW1C
-     - sticky: 0 ``cw_sof_missing``, 1 ``cw_sof_extra``, 2
+     - sticky, reset 0: 0 ``cw_sof_missing``, 1 ``cw_sof_extra``, 2
        ``wf_sof_missing``, 3 ``wf_sof_extra``, 4 ``pr_sof_missing``, 5
        ``pr_sof_extra``
    * - 0x038
      - ``IRQ_STATUS``
      - RW1C
-     - 0 ``frame``: a transfer brought a new frame count. 1 ``error``: a
+     - reset 0. 0 ``frame``: a transfer other than the initial one brought
+       a frame count that differs from ``FRAME_COUNT``. 1 ``error``: a
        transfer brought an error bit.
    * - 0x03C
      - ``IRQ_ENABLE``
@@ -395,7 +397,8 @@ a request with its status (frame count, measured pan, error bits since
 the last transfer, enable). The APB side, once out of reset, takes the
 status and answers. An initial transfer always carries the registers; a
 frame transfer carries them only if ``COMMIT`` was written since the last
-transfer, and otherwise the core keeps its values. The core then drops
+transfer, and otherwise the core keeps its values. Every transfer that
+carries the registers clears ``COMMIT``, the initial one too. The core then drops
 the request and the APB side drops its answer. Request and answer reset
 to idle in both domains, so a reset of either side creates no transfer.
 A frame never runs with a mix of old and new values.

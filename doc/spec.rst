@@ -209,27 +209,51 @@ The fill slots are spread to every third cycle, so a DMA that delivers
 one beat every three cycles on average is never turned away, and every
 cycle in which no block is being searched is a fill slot too.
 
+The search names the block to ``dme_rec`` ahead of time and pulses
+``blk_start`` when it starts it. Slot 0 is the third cycle after
+``blk_start``: the first cycle registers the above-right window address
+in ``dme_cand`` and the second the bank addresses in ``dme_wcache``,
+which are shared with the fill write.
+
 The left predictor of block n+1 is the winner of block n. It is read at
-slot 9 of block n+1, 12 cycles after block n's own left read began, so
-the winner must be registered within 11 cycles of that read, including
-the SRAM access. The pipeline after a read is:
+slot 9 of block n+1, 12 cycles after block n's own left read, so every
+register stage from that read back to the next left address must fit in
+12 cycles. Counting from the left window address of block n:
 
 ===== ========================================================================
-stage work
+cycle work
 ===== ========================================================================
-1     SRAM read, realignment into a register (reference rows and current rows)
-2     absolute differences and the first compressor levels
-3     rest of the adder trees, with each offset's penalty as one more operand
-4     accumulation over the two row groups (second row group one cycle later)
-5     minimum over the offsets, 9 to 3
-6     minimum 3 to 1
-7     minimum with the best earlier predictor: the block's winner
-8     next left window's address (clamp, xs, xr, bank address)
+0     left window address: clamp, xs, xr, first ring line (``dme_cand``)
+1     bank addresses (``dme_wcache``)
+2     SRAM read of rows 0-3
+3     realignment into a register (reference rows and current rows)
+4     absolute differences and one adder level (rows 4-7 are read)
+5     rest of the adder trees, with each offset's penalty and step as one
+      more operand
+6     the same for rows 4-7
+7     accumulation over the two row groups
+8     minimum over the offsets, groups of three
+9     minimum over the groups
+10    minimum with the best earlier predictor: the block's winner
+11    spare
 ===== ========================================================================
 
-That is seven register stages plus one cycle for the second row group, 8
-of the 11 cycles, which leaves 3 cycles of margin for the loop. Rows are
-never interleaved to hide the loop, because the cache holds a single band.
+That is eleven register stages in the 12-cycle loop, with one cycle to
+spare. The address is split over two stages because the clamp, the
+window arithmetic and the bank address together take about 800 ps, and
+the absolute differences keep one adder level only, because two levels
+took about 1,065 ps at SS in the first synthesis. Rows are never
+interleaved to hide the loop, because the cache holds a single band.
+
+The realigned reference rows come out in line-bank order (bank l gives
+line first + ((l - first) mod 4)). Rather than permute 512 reference
+bits, ``dme_cwin`` gives the current rows in the same order, which leaves
+the SAD unchanged. The realignment treats the two word columns as a
+circle of 32 pixels indexed by x mod 32 and rotates it by
+clamp(xs, -16, 4W) mod 32 in five levels. Left of the frame the upper
+half is replaced by pixel 0, and right of it the half after the last
+word column by pixel 4W-1, which gives exactly the clamped pixels and
+never uses a pixel at x >= 4W.
 
 Timing budget per stage
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -330,9 +354,9 @@ signal                   from      meaning
 ``pred_above_x/y``,      rec       raw neighbour vectors (7 and 5 bits), already zero where
 ``pred_below_x/y``                 the neighbour is outside the grid or prior records are
                                    not used; no clamp and no update applied
-``blk_start``            ctrl      pulse: slot 0 of the block named by ``next_*``; the
-                                   search takes ``pred_*`` at this edge, and ``pred_ready``
-                                   falls in the next cycle
+``blk_start``            ctrl      pulse: the search starts the block named by ``next_*``
+                                   (its slot 0 is three cycles later); it takes ``pred_*``
+                                   at this edge, and ``pred_ready`` falls in the next cycle
 ``win_valid``            sad       pulse: a block's result
 ``win_x``, ``win_y``     sad       the block's vector, already zero outside the active window
 ``win_cost``             sad       15-bit winning cost
