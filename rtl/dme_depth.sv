@@ -1,6 +1,6 @@
 // Depth of each block and the dp output
 // A block result passes three register stages: the distance from the pan, the
-// scaled and saturated new depth, then the blend with the previous frame's depth.
+// scaled and saturated new depth beside the previous depth's share, then the blend.
 // Depths are packed four to a beat into a small queue that feeds an output register
 // and a skid register, so dp_ready only enables loads. A credit counter tracks the
 // queue room against every block the search has started.
@@ -34,7 +34,7 @@ module dme_depth (
   localparam int QUEUE_DEPTH = 4;
   localparam int CREDIT_BITS = 5;
 
-  // stage 1: distance from the pan and cost
+  // distance from the pan and cost
   logic        distance_valid;
   logic        distance_active;
   logic [6:0]  distance_sum;
@@ -79,14 +79,28 @@ module dme_depth (
     end
   end
 
-  // stage 2: new depth
+  // alpha of the frame, zero without prior records
+  logic [7:0] alpha;
+  logic [8:0] alpha_rest;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alpha <= '0;
+      alpha_rest <= 9'd256;
+    end else begin
+      alpha <= prior_use ? cfg_alpha : 8'd0;
+      alpha_rest <= 9'd256 - {1'b0, (prior_use ? cfg_alpha : 8'd0)};
+    end
+  end
+
+  // new depth and the previous depth's share
   logic        fresh_valid;
   logic        fresh_active;
   logic [7:0]  fresh_depth;
+  logic [15:0] fresh_prior;
   logic [6:0]  fresh_x;
   logic [4:0]  fresh_y;
   logic [11:0] fresh_cost;
-  logic [7:0]  fresh_prev;
 
   logic [14:0] scaled;
   logic [14:0] shifted;
@@ -101,39 +115,27 @@ module dme_depth (
       fresh_valid <= 1'b0;
       fresh_active <= 1'b0;
       fresh_depth <= '0;
+      fresh_prior <= '0;
       fresh_x <= '0;
       fresh_y <= '0;
       fresh_cost <= '0;
-      fresh_prev <= '0;
     end else begin
       fresh_valid <= distance_valid;
       if (distance_valid) begin
         fresh_active <= distance_active;
         fresh_depth <= (shifted > 15'd255) ? 8'd255 : shifted[7:0];
+        fresh_prior <= alpha * distance_prev + 16'd128;
         fresh_x <= distance_x;
         fresh_y <= distance_y;
         fresh_cost <= distance_cost;
-        fresh_prev <= distance_prev;
       end
     end
   end
 
-  // stage 3: blend
-  // The blend is computed as d_new + (alpha * (d_prev - d_new) + 128) >>> 8, which
-  // equals the two-product form exactly and needs only one multiplier.
-  logic [7:0]         alpha;
-  logic signed [8:0]  difference;
-  logic signed [17:0] weighted;
-  logic signed [9:0]  correction;
-  logic [7:0]         blended;
+  // blend
+  logic [15:0] blend_sum;
 
-  always_comb begin
-    alpha = prior_use ? cfg_alpha : 8'd0;
-    difference = $signed({1'b0, fresh_prev}) - $signed({1'b0, fresh_depth});
-    weighted = $signed({1'b0, alpha}) * difference + 18'sd128;
-    correction = 10'(weighted >>> 8);
-    blended = 8'($signed({2'b00, fresh_depth}) + correction);
-  end
+  assign blend_sum = fresh_prior + alpha_rest * fresh_depth;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,7 +144,7 @@ module dme_depth (
     end else begin
       dep_valid <= fresh_valid;
       if (fresh_valid) begin
-        dep_record[31:24] <= fresh_active ? blended : cfg_background;
+        dep_record[31:24] <= fresh_active ? blend_sum[15:8] : cfg_background;
         dep_record[23:12] <= fresh_cost;
         dep_record[11:5] <= fresh_x;
         dep_record[4:0] <= fresh_y;

@@ -199,7 +199,8 @@ module dme_rec (
   end
 
   // above-row collection and write
-  logic [63:0] collect;
+  logic [47:0] collect;
+  logic [63:0] above_wdata;
   logic        above_write;
   logic [7:0]  above_write_address;
   logic [9:0]  above_write_row;
@@ -208,14 +209,15 @@ module dme_rec (
   logic [7:0]  above_word;
 
   assign above_busy = win_valid && (win_col[1:0] == 2'd3);
+  assign above_wdata = {4'd0, collect[47:36], 4'd0, collect[35:24], 4'd0, collect[23:12], 4'd0, collect[11:0]};
 
   always_ff @(posedge clk) begin
     if (win_valid) begin
       case (win_col[1:0])
-        2'd0: collect[15:0] <= {4'd0, win_x, win_y};
-        2'd1: collect[31:16] <= {4'd0, win_x, win_y};
-        2'd2: collect[47:32] <= {4'd0, win_x, win_y};
-        default: collect[63:48] <= {4'd0, win_x, win_y};
+        2'd0: collect[11:0] <= {win_x, win_y};
+        2'd1: collect[23:12] <= {win_x, win_y};
+        2'd2: collect[35:24] <= {win_x, win_y};
+        default: collect[47:36] <= {win_x, win_y};
       endcase
     end
   end
@@ -253,6 +255,9 @@ module dme_rec (
   logic [9:0] need_row;
   logic       prior_ready;
   logic       new_block;
+  logic       above_ready_seen;
+  logic       prior_ready_seen;
+  logic       new_block_seen;
   logic       fetch_issue;
   logic       fetch_above;
   logic       fetch_below;
@@ -276,7 +281,22 @@ module dme_rec (
                   || ((need_row == write_row) && (next_col[9:2] < write_word));
     new_block = (next_row != fetch_row) || (next_col != fetch_col);
     fetch_issue = (fetch_state == FETCH_IDLE) && next_valid && !blk_start && !frame_go
-                  && new_block && above_ready && prior_ready && !above_busy;
+                  && new_block_seen && above_ready_seen && prior_ready_seen && !above_busy;
+  end
+
+  // The readiness checks are registered to keep them off the issue path, which
+  // costs a cycle per fetch. A stale result can only delay a fetch, because write
+  // progress only moves forward and next_* changes only after blk_start.
+  always_ff @(posedge clk) begin
+    if (rst || frame_go || blk_start) begin
+      above_ready_seen <= 1'b0;
+      prior_ready_seen <= 1'b0;
+      new_block_seen <= 1'b0;
+    end else begin
+      above_ready_seen <= above_ready;
+      prior_ready_seen <= prior_ready;
+      new_block_seen <= new_block;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -376,7 +396,7 @@ module dme_rec (
     .ce      (above_enable),
     .we      (above_write),
     .addr    (above_sram_address),
-    .wdata   (collect),
+    .wdata   (above_wdata),
     .rdata   (above_rdata)
   );
 

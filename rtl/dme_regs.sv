@@ -451,9 +451,22 @@ module dme_regs (
   logic        frame_completed;
   logic [15:0] core_frame_count;
   logic [5:0]  error_collect;
+  logic        frame_finished;
+  logic [9:2]  core_width;
+
+  assign cfg_width = {core_width, 2'b00};
 
   always_ff @(posedge clk) begin
     core_in_reset <= rst;
+  end
+
+  // frame_done comes from gates outside, so it is registered before the counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_finished <= 1'b0;
+    end else begin
+      frame_finished <= frame_done;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -503,12 +516,12 @@ module dme_regs (
           end
         end
         CORE_RUN: begin
-          if (frame_done) begin
+          if (frame_finished) begin
             core_state <= CORE_END;
           end
         end
         CORE_END: begin
-          if (frame_req && pan_idle && !frame_done) begin
+          if (frame_req && pan_idle) begin
             core_state <= CORE_START;
           end
         end
@@ -530,7 +543,7 @@ module dme_regs (
       frame_completed <= 1'b0;
       error_collect <= '0;
     end else begin
-      if (frame_done) begin
+      if (frame_finished) begin
         core_frame_count <= core_frame_count + 16'd1;
         frame_completed <= 1'b1;
       end
@@ -552,7 +565,7 @@ module dme_regs (
       core_enable <= 1'b0;
       core_prior_valid <= 1'b0;
       cfg_pan_force <= 1'b0;
-      cfg_width <= 10'd960;
+      core_width <= 8'd240;
       cfg_height <= 10'd540;
       cfg_act_x0 <= 10'd0;
       cfg_act_x1 <= 10'd960;
@@ -573,7 +586,7 @@ module dme_regs (
       core_enable <= ctrl_enable;
       core_prior_valid <= ctrl_prior_valid;
       cfg_pan_force <= ctrl_pan_force;
-      cfg_width <= {size_width, 2'b00};
+      core_width <= size_width;
       cfg_height <= size_height;
       cfg_act_x0 <= active_x_first;
       cfg_act_x1 <= active_x_end;

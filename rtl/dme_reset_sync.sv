@@ -9,14 +9,14 @@ module dme_reset_sync (
   logic meta;
   logic sync;
 
-  // Plain flops without reset: the cell library has no asynchronous-reset scan flop.
-  // The reset is held for many cycles, so sampling it synchronously is enough.
+  // Plain flip-flops sample the reset, because no scan flip-flop of the kit has an
+  // asynchronous reset. The reset lasts many cycles, so sampling it is enough.
   always_ff @(posedge clk) begin
     meta <= rst_n_in;
     sync <= meta;
   end
 
-  // Bypass in test mode so that the reset pin controls the flops directly
+  // bypass in test mode
   always_comb begin
     if (test_mode) begin
       rst = !rst_n_in;
