@@ -1,0 +1,27 @@
+# Team tools for the dme flow: commands, options and the versions the flow was brought up with
+
+# Versions, as each tool prints them
+GATESYN_VERSION := gatesyn 0.19.0 source=058d8684d804 build=rules
+LAYPNR_VERSION := 0.25.0 laypnr source=a6fef608b6be
+EQCHECK_VERSION := eqcheck 0.14.0 source=38f893b5e77d checker=44eafcd0906e
+POPPY_VERSION := poppy 2026-12-14 3b6340a265dc
+
+# Synthesis
+SYNTH_FLAT = gatesyn tools/synth.tcl flat
+SYNTH_UNITS = gatesyn tools/synth.tcl units
+
+# Layout: OpenROAD scripts run in laypnr
+PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# Equivalence of the placed netlist with the RTL
+EQUIV = tools/equiv.sh
+
+# Tools that differ from the versions above still run, with a warning.
+tools-versions:
+	@for line in "$$(gatesyn --version 2>&1)|$(GATESYN_VERSION)" "$$(laypnr -version 2>&1)|$(LAYPNR_VERSION)" \
+	    "$$(eqcheck --version 2>&1)|$(EQCHECK_VERSION)" "$$(poppy --version 2>&1)|$(POPPY_VERSION)"; do \
+	  found=$${line%%|*}; expected=$${line#*|}; \
+	  if [ "$$found" = "$$expected" ]; then echo "ok: $$found"; else echo "warning: $$found (flow brought up with $$expected)"; fi; \
+	done
+
+.PHONY: tools-versions
