@@ -1,0 +1,162 @@
+# dme: synthesis and layout through placement, with the flow's checks
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+THREADS := 8
+BUILD := build/flow
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+FLOW := flow/dme
+
+# Kit
+export FLOW_HOME ?= /opt/orfs/flow
+KIT := $(FLOW_HOME)/platforms/asap7
+VTS := L R
+LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
+MACROS := fakeram_256x128 fakeram_256x64
+CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),\
+  $(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+CELL_LEFS := $(foreach vt,$(VTS),$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(KIT)/lef/$(macro).lef)
+TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
+DONT_USE := *xp*_ASAP7* *DFFHQx4* *DFFLQ* SDF* DHL* DLL*
+
+# Design
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC := constraints/dme_func.sdc constraints/dme_shift.sdc constraints/dme_common.sdc
+SETUP := $(FLOW)/settings.tcl $(FLOW)/setup.tcl $(FLOW)/scan.tcl
+
+# A stage runs again only when the content of its inputs changes: its stamp holds their hashes and
+# is rewritten only when they differ from the last run.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Each stage's time goes beside its log.
+define timed
+@mkdir -p $(LOGS)
+@start=$$SECONDS; $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; exit 1; }; \
+  echo "$(1) $$((SECONDS - start)) s" | tee $(LOGS)/$(1).time
+endef
+
+all: place
+
+# Synthesis
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(FLOW)/units.py,$(RTL) $(DONT_USE) $(VTS) $(THREADS))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
+	@mkdir -p $(BUILD)/synth $(REPORTS)
+	$(call timed,synth,SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=constraints/dme_func.sdc \
+	  SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_FLAT))
+	$(call timed,synth_units,SYNTH_OUT=$(BUILD)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=constraints/dme_func.sdc \
+	  SYNTH_RTL="$(RTL)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_UNITS))
+	python3 $(FLOW)/units.py --netlist $(BUILD)/synth/dme_units.v --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --table $(REPORTS)/cells_by_unit.txt --syncs $(BUILD)/1_synth.syncs
+	cp $(BUILD)/synth/dme.v $@
+
+# Floorplan, with the scan swap
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(SDC) $(SETUP) $(FLOW)/floorplan.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	$(call timed,floorplan,NETLIST=$(BUILD)/1_synth.v REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/floorplan.tcl)
+
+# Global placement, repair, scan stitch and detailed placement
+$(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(BUILD)/1_synth.syncs $(SDC) $(SETUP) $(FLOW)/place.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
+	$(call timed,place,STAGE_DB=$(BUILD)/2_floorplan.odb SYNC_LIST=$(BUILD)/1_synth.syncs REPORTS=$(REPORTS) \
+	  RESULTS=$(BUILD) $(PNR) $(FLOW)/place.tcl)
+	PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/picture.log 2>&1
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_2_place.odb
+
+# Checks: constraints and legality after global placement and after detailed placement, in both modes
+CHECK_PLACED = STAGE_DB=$(1) MODE_SDC=$(2) GRID_ONLY=$(3) $(PNR) $(FLOW)/check_placed.tcl
+CHECK_FLOORPLAN = STAGE_DB=$(1) CHECK_STAGE=$(2) SYNC_LIST=$(BUILD)/1_synth.syncs $(PNR) $(FLOW)/check_floorplan.tcl
+
+check-placed: $(BUILD)/3_2_place.odb
+	$(call timed,check_gpl_func,$(call CHECK_PLACED,$(BUILD)/3_1_gpl.odb,constraints/dme_func.sdc,1))
+	$(call timed,check_place_func,$(call CHECK_PLACED,$(BUILD)/3_2_place.odb,constraints/dme_func.sdc,0))
+	$(call timed,check_place_shift,$(call CHECK_PLACED,$(BUILD)/3_2_place.odb,constraints/dme_shift.sdc,0))
+
+# Targets of the floorplan and the scan chains
+check-floorplan: $(BUILD)/3_2_place.odb
+	$(call timed,check_floorplan,$(call CHECK_FLOORPLAN,$(BUILD)/2_floorplan.odb,floorplan))
+	$(call timed,check_floorplan_placed,$(call CHECK_FLOORPLAN,$(BUILD)/3_2_place.odb,placed))
+
+# Each check must fail on a copy with one fault.
+SELFTEST := $(BUILD)/selftest
+define expect_fail
+@mkdir -p $(SELFTEST)
+@if $(2) > $(SELFTEST)/$(1).log 2>&1; then echo "selftest $(1): the check passed a bad copy"; exit 1; \
+elif grep -q -- '$(3)' $(SELFTEST)/$(1).log; then echo "selftest $(1): fails as it should ($(3))"; \
+else echo "selftest $(1): failed without saying '$(3)'"; tail -5 $(SELFTEST)/$(1).log; exit 1; fi
+endef
+DAMAGED = STAGE_DB=$(1) DAMAGE=$(2) BAD_DB=$(SELFTEST)/$(2).odb $(PNR) $(FLOW)/damage.tcl > $(SELFTEST)/$(2).damage.log 2>&1 &&
+
+check-placed-selftest: $(BUILD)/3_2_place.odb
+	@mkdir -p $(SELFTEST)
+	@{ echo 'source constraints/dme_func.sdc'; echo 'set_false_path -to [get_ports no_such_port]'; } > $(SELFTEST)/unmatched.sdc
+	@sed -e '/east_outputs$$/d' -e 's|\[file dirname \[info script\]\]|constraints|' constraints/dme_func.sdc \
+	  > $(SELFTEST)/unconstrained.sdc
+	$(call expect_fail,unmatched,$(call CHECK_PLACED,$(BUILD)/3_1_gpl.odb,$(SELFTEST)/unmatched.sdc,1),matches nothing)
+	$(call expect_fail,unconstrained,$(call CHECK_PLACED,$(BUILD)/3_1_gpl.odb,$(SELFTEST)/unconstrained.sdc,1),unconstrained)
+	$(call expect_fail,macro_off_grid,$(call DAMAGED,$(BUILD)/3_1_gpl.odb,macro_off_grid) \
+	  $(call CHECK_PLACED,$(SELFTEST)/macro_off_grid.odb,constraints/dme_func.sdc,1),off the placement grid)
+	$(call expect_fail,macro_overlap,$(call DAMAGED,$(BUILD)/3_1_gpl.odb,macro_overlap) \
+	  $(call CHECK_PLACED,$(SELFTEST)/macro_overlap.odb,constraints/dme_func.sdc,1),overlap)
+	$(call expect_fail,supply_open,$(call DAMAGED,$(BUILD)/3_2_place.odb,supply_open) \
+	  $(call CHECK_PLACED,$(SELFTEST)/supply_open.odb,constraints/dme_func.sdc,0),VDD is not connected)
+
+check-floorplan-selftest: $(BUILD)/3_2_place.odb
+	$(call expect_fail,orientation,$(call DAMAGED,$(BUILD)/2_floorplan.odb,orientation) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/orientation.odb,floorplan),is R0)
+	$(call expect_fail,pin_side,$(call DAMAGED,$(BUILD)/2_floorplan.odb,pin_side) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/pin_side.odb,floorplan),wf_valid is on the east edge)
+	$(call expect_fail,aspect,$(call DAMAGED,$(BUILD)/2_floorplan.odb,aspect) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/aspect.odb,floorplan),die aspect)
+	$(call expect_fail,keepout,$(call DAMAGED,$(BUILD)/3_2_place.odb,keepout) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/keepout.odb,placed),keep-out)
+	$(call expect_fail,chain_short,$(call DAMAGED,$(BUILD)/3_2_place.odb,chain_short) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/chain_short.odb,placed),on no chain)
+	$(call expect_fail,chain_mixed,$(call DAMAGED,$(BUILD)/3_2_place.odb,chain_mixed) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/chain_mixed.odb,placed),spans the clocks)
+
+# Equivalence of the placed netlist (scan held off) with the RTL
+equiv: $(BUILD)/3_2_place.odb
+	@mkdir -p $(BUILD)/equiv_input
+	STAGE_DB=$(BUILD)/3_2_place.odb NETLIST_OUT=$(BUILD)/equiv_input/dme.v $(PNR) $(FLOW)/equiv_netlist.tcl > $(LOGS)/equiv_netlist.log 2>&1
+	$(call timed,equiv,EQUIV_DIR=$(BUILD)/equiv EQUIV_NETLIST=$(BUILD)/equiv_input/dme.v EQUIV_STAGES=$(BUILD)/synth/stages \
+	  EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(THREADS) $(EQUIV))
+
+# Equivalence must fail on a netlist with one output inverted.
+equiv-selftest: equiv
+	@mkdir -p $(SELFTEST)
+	python3 $(FLOW)/damage_netlist.py $(BUILD)/equiv_input/dme.v $(SELFTEST)/equiv_bad.v dp_valid
+	$(call expect_fail,equiv,EQUIV_DIR=$(SELFTEST)/equiv EQUIV_NETLIST=$(SELFTEST)/equiv_bad.v EQUIV_STAGES=$(BUILD)/synth/stages \
+	  EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(THREADS) $(EQUIV),NOT-EQUIVALENT)
+
+# Sign-off's early check of constraints and taps on the placed layout
+SIGNOFF_CONFIG := signoff/dme.toml
+early: $(BUILD)/3_2_place.odb
+	$(call timed,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place.def)
+
+ci-flow: check-placed check-floorplan check-placed-selftest check-floorplan-selftest
+
+.PHONY: all synth floorplan place early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
+FORCE:

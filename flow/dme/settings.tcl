@@ -1,0 +1,59 @@
+# dme layout settings, by stage of the flow
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set lef_dir $platform_dir/lef
+
+# Design
+set design dme
+set design_vts {L R}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set func_sdc constraints/dme_func.sdc
+set tiny_drive_cells {*xp*_ASAP7*}
+set dont_use_cells [concat $tiny_drive_cells {*DFFHQx4* *DFFLQ* SDFL* DHL* DLL*}]
+
+# Floorplan
+set target_utilization 0.53
+set die_aspect 1.4
+set core_margin 2.16
+set macro_halo 2.16
+set pin_channel 12.0
+set back_gap 1.08
+set south_band 21.6
+set east_strip 4.32
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Power grid
+set grid_pitch_m5 5.4
+set grid_pitch_m6 5.4
+set grid_pitch_m7 21.6
+set grid_pitch_m8 21.6
+set grid_pitch_m9 43.2
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
+
+# Routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Placement
+set place_density 0.62
+set scan_chains 16
+# The constraints time chain 15 on pclk and the other chains on clk.
+set scan_apb_chain 15
+set scan_en_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
+
+# Reports
+# The left-predictor loop in three register stages: the running minimum into the block's winner,
+# the winner through the left predictor's clamp into the next window address, and that address
+# into the cache's bank addresses.
+set loop_stages {
+  {u_sad.tag_offset* u_sad.offset_* u_sad.best_*} {u_sad.best_* u_sad.win_*}
+  {u_sad.win_* u_sad.best_*} {u_cand.addr_*}
+  {u_cand.addr_*} {u_wcache.bank_address* u_wcache.shift_address* u_wcache.edge_address*}
+}
