@@ -16,6 +16,14 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 # Equivalence of the placed netlist with the RTL
 EQUIV = tools/equiv.sh
 
+# Simulation in four states, from X
+# $(call SIM_RTL,top,sources,library files,plusargs). Modules of the library files are taken only
+# where the sources use them. Gate-level runs leave out the cell models' specify blocks, whose
+# delays and limits are all zero.
+SIM_THREADS := 4
+SIM_RTL = poppy sim --threads $(SIM_THREADS) --top $(1) $(2) $(addprefix -v ,$(3)) $(4)
+SIM_GATES = $(SIM_RTL) -nospecify
+
 # Tools that differ from the versions above still run, with a warning.
 tools-versions:
 	@for line in "$$(gatesyn --version 2>&1)|$(GATESYN_VERSION)" "$$(laypnr -version 2>&1)|$(LAYPNR_VERSION)" \
