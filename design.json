@@ -42,7 +42,8 @@
       "+test=letterbox",
       "+test=resets",
       "+test=sof_errors",
-      "+test=registers"
+      "+test=registers",
+      "+test=fill_hold"
     ]
   },
   "spec": "doc/spec.rst",

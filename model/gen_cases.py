@@ -173,12 +173,21 @@ def case_letterbox():
 def case_resets():
     first = scene(16, 4, [(3, -1)] * 3, seed=91)
     second = scene(16, 4, [(-2, 1)] * 2, seed=92)
-    return segment(first, registers(16, 4)) + segment(second, registers(16, 4))
+    third = scene(16, 4, [(1, 2)], seed=93)
+    return (segment(first, registers(16, 4)) + segment(second, registers(16, 4))
+            + segment(third, registers(16, 4)))
 
 
 def case_sof_errors():
     pictures = scene(8, 2, [(1, 0)] * 2, seed=101)
     return segment(pictures, registers(8, 2))
+
+
+def case_fill_hold():
+    # 40 strips a line, so the fill wraps the 32-position ring within a row
+    pictures = scene(320, 2, [(2, 1)] * 2, seed=111,
+                     objects=[{"x": 600, "y": 0, "w": 60, "h": 8, "step": (-5, 0), "seed": 112}])
+    return segment(pictures, registers(320, 2))
 
 
 CASES = {
@@ -192,6 +201,7 @@ CASES = {
     "letterbox": case_letterbox,
     "resets": case_resets,
     "sof_errors": case_sof_errors,
+    "fill_hold": case_fill_hold,
 }
 
 

@@ -24,6 +24,18 @@ module dme_tb;
   // watchdog
   localparam longint STALL_LIMIT = 20000;
 
+  // length of each fill or window hold in the fill_hold run, in clk cycles
+  localparam int HOLD_CYCLES = 2000;
+
+  // Blocks before which the fill_hold run holds the current windows. Block 29 is the first
+  // that needs no strip below 2 (block 28 still needs strip 1), and block 300 lies near the
+  // end of a 320-block row, so the fill has crossed into row 1 when it stops.
+  localparam int RING_STOP [2] = '{29, 300};
+
+  // A stopped input still fills its two-entry skid buffer, so the port takes two beats
+  // more than the core has used.
+  localparam int SKID_ENTRIES = 2;
+
   // register map
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;
@@ -189,6 +201,17 @@ module dme_tb;
   longint nr_cycle [0:REC_DEPTH-1];
   int     apb_resets = 0;
   int     commits = 0;
+
+  // Source holds: stream s offers no beat k >= hold_beat[s] of frame hold_frame[s]
+  int     hold_frame [3];
+  int     hold_beat [3];
+  bit     sink_hold = 1'b0;
+
+  // While the fill holds, no nr or dp beat of bound_frame may pass bound_beats
+  int     bound_frame = -1;
+  int     bound_beats [2];
+  string  bound_what = "";
+  int     fill_stop [$];
 
   function automatic void fail(input string msg);
     errors++;
@@ -382,6 +405,7 @@ module dme_tb;
     if (s == PR && k == 0 && junk == 0 && f > 0 && beats[PR][f-1] == 0 && !started[f]) return 1'b0;
     if (k > 0 && !gate[f]) return 1'b0;
     if (s == CW && k > 0 && hold_cw) return 1'b0;
+    if (f == hold_frame[s] && k >= hold_beat[s]) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -488,7 +512,7 @@ module dme_tb;
     forever begin
       @(posedge clk);
       #(skew_ns);
-      if (!core_released) ready = 1'b0;
+      if (!core_released || sink_hold) ready = 1'b0;
       else if (sink_traffic == FULL) ready = 1'b1;
       else if (stall > 0) begin
         stall--;
@@ -536,6 +560,9 @@ module dme_tb;
                      name, k, f, block, block + blocks - 1, block / frame_width[f], block % frame_width[f],
                      data, sof, expected, k == 0));
     end
+    if (f == bound_frame && k >= bound_beats[o])
+      fail($sformatf("%s beat %0d of frame %0d left while %s, which allows only %0d", name, k, f,
+                     bound_what, bound_beats[o]));
     if (o == 0) nr_cycle[first[NR][f] + k] = cycle;
     k++;
     if (k == beats[s][f]) begin
@@ -826,15 +853,46 @@ module dme_tb;
   endtask
 
   // Core reset: abandon what runs, program frame f during the reset, and release it with
-  // frame f's first beats already offered.
-  task automatic core_reset(input int f);
+  // frame f's first beats already offered. In mid-frame the sinks are stalled first, so
+  // that both output valids are high and show the first edges of the reset.
+  task automatic core_reset(input int f, input bit mid_frame = 1'b0, input bit bypass = 1'b0);
     logic [31:0] status;
     int          polls;
     phase = $sformatf("core reset before frame %0d", f);
-    seg_base = f;
+    if (mid_frame) begin
+      sink_hold = 1'b1;
+      test_mode = bypass;
+      polls = 0;
+      while (!(nr_valid === 1'b1 && dp_valid === 1'b1) && polls < 2000) begin
+        @(posedge clk);
+        polls++;
+      end
+      if (!(nr_valid === 1'b1 && dp_valid === 1'b1))
+        fail("nr_valid and dp_valid are not both high with the sinks stalled before the core reset");
+    end
     @(posedge clk);
     #(0.37 * period_ns);
+    seg_base = f;
     rst_n = 1'b0;
+
+    // Past the synchronizer every ready and valid falls at the first edge. Through it the
+    // reset starts two or three cycles later, so the stalled valids hold for two edges.
+    if (mid_frame) begin
+      for (int e = 1; e <= 2; e++) begin
+        @(posedge clk);
+        #(skew_ns);
+        if (bypass && e == 1 && {wf_ready, cw_ready, pr_ready, nr_valid, dp_valid} !== 5'b0)
+          fail($sformatf("test_mode 1: at the first edge of the core reset ready wf %b cw %b pr %b, valid nr %b dp %b",
+                         wf_ready, cw_ready, pr_ready, nr_valid, dp_valid));
+        if (!bypass && {nr_valid, dp_valid} !== 2'b11)
+          fail($sformatf("test_mode 0: at edge %0d of the core reset nr_valid %b dp_valid %b, expected both still high",
+                         e, nr_valid, dp_valid));
+      end
+      $display("core reset with test_mode %0d at %0.1f ns: first edges as expected", bypass, $realtime);
+      wait_cycles(4);
+      test_mode = 1'b0;
+      sink_hold = 1'b0;
+    end
     polls = 0;
     do begin
       reg_read(REG_STATUS, status);
@@ -926,6 +984,173 @@ module dme_tb;
     if (apb_irq !== 1'b0) fail($sformatf("apb_irq stays high after IRQ_STATUS is cleared in frame %0d", f));
     $display("frame %0d complete at %0.1f ns: FRAME_COUNT %0d, PAN %h, ERROR %h", f, $realtime,
              exp_count[f], exp_pan[f], exp_error[f]);
+  endtask
+
+  // Window cache of the specification, at R = 4
+  function automatic int strip_count(input int f);
+    return (4 * frame_width[f] + 31) / 32;
+  endfunction
+
+  function automatic int first_strip(input int c);
+    return (4 * c - 50 < 0) ? 0 : (4 * c - 50) / 32;
+  endfunction
+
+  function automatic int last_strip(input int f, input int c);
+    int x;
+    x = 4 * c + 53;
+    if (x > 4 * frame_width[f] - 1) x = 4 * frame_width[f] - 1;
+    return x / 32;
+  endfunction
+
+  // Blocks of frame f that can be searched with the first n fill beats
+  function automatic int blocks_filled(input int f, input int n);
+    int row_beats;
+    int row;
+    int complete;
+    int blocks;
+    row_beats = 32 * strip_count(f);
+    row = n / row_beats;
+    if (row >= frame_height[f]) return frame_width[f] * frame_height[f];
+    complete = (n % row_beats) / 32;
+    blocks = row * frame_width[f];
+    for (int c = 0; c < frame_width[f]; c++)
+      if (last_strip(f, c) < complete) blocks++;
+    return blocks;
+  endfunction
+
+  // Fill beats of frame f that the strip table admits while the search waits to start
+  // block n. A strip takes ring position (strip mod 32) only from a strip of an earlier row,
+  // or of block n's row left of the first strip that block n needs.
+  function automatic int fill_admitted(input int f, input int n);
+    int held_row [32];
+    int held_strip [32];
+    int strips;
+    int row;
+    int first_needed;
+    int g;
+    int p;
+    strips = strip_count(f);
+    row = n / frame_width[f];
+    first_needed = first_strip(n % frame_width[f]);
+    held_row = '{default: -1};
+    held_strip = '{default: -1};
+    for (g = 0; g < strips * frame_height[f]; g++) begin
+      p = (g % strips) % 32;
+      if (!(held_row[p] < row || (held_row[p] == row && held_strip[p] < first_needed))) break;
+      held_row[p] = g / strips;
+      held_strip[p] = g % strips;
+    end
+    return 32 * g;
+  endfunction
+
+  // Current windows held before a block while the fill is always offered
+  task automatic ring_holds(input int f);
+    int expected;
+    for (int i = 0; i < 2; i++) begin
+      hold_frame[CW] = f;
+      hold_beat[CW] = 4 * RING_STOP[i];
+      phase = $sformatf("current windows held before block %0d of frame %0d", RING_STOP[i], f);
+      while (taken[CW][f] < hold_beat[CW]) @(posedge clk);
+      wait_cycles(HOLD_CYCLES);
+      expected = fill_admitted(f, RING_STOP[i]) + SKID_ENTRIES;
+      if (taken[WF][f] != expected)
+        fail($sformatf("frame %0d: the fill took %0d beats while the search waited for block %0d, expected %0d",
+                       f, taken[WF][f], RING_STOP[i], expected));
+      else $display("frame %0d: %0d fill beats taken while the search waited for block %0d",
+                    f, taken[WF][f], RING_STOP[i]);
+    end
+    hold_beat[CW] = beats[CW][f];
+  endtask
+
+  // Raise the output bound before the fill hold, so that the two never disagree
+  function automatic void set_fill_hold(input int f, input int i);
+    int blocks;
+    blocks = blocks_filled(f, fill_stop[i]);
+    bound_beats = '{blocks / 2, blocks / 4};
+    bound_frame = f;
+    bound_what = $sformatf("the fill holds after beat %0d (%0d blocks searchable)", fill_stop[i], blocks);
+    hold_frame[WF] = f;
+    hold_beat[WF] = fill_stop[i];
+  endfunction
+
+  // Fill held after each of fill_stop: exactly the searchable blocks' results leave
+  task automatic fill_holds(input int f);
+    int sent;
+    foreach (fill_stop[i]) begin
+      set_fill_hold(f, i);
+      phase = $sformatf("fill held after beat %0d of frame %0d", fill_stop[i], f);
+      while (taken[WF][f] < fill_stop[i]) @(posedge clk);
+      wait_cycles(HOLD_CYCLES);
+      for (int o = 0; o < 2; o++) begin
+        sent = (out_frame[o] == f) ? out_beat[o] : (out_frame[o] < f) ? -1 : beats[o == 0 ? NR : DP][f];
+        if (sent != bound_beats[o])
+          fail($sformatf("frame %0d: %0d %s beats had left %0d cycles after %s, expected %0d",
+                         f, sent, o == 0 ? "nr" : "dp", HOLD_CYCLES, bound_what, bound_beats[o]));
+      end
+      $display("frame %0d: %s, %0d nr and %0d dp beats left", f, bound_what, bound_beats[0], bound_beats[1]);
+    end
+    bound_frame = -1;
+    hold_beat[WF] = beats[WF][f];
+  endtask
+
+  // APB reset pulse over two pclk edges, then a read whose setup phase is the first edge
+  // after the pulse; returns the read data and the wait states of its access phase
+  task automatic pulse_read(input logic [11:0] addr, output logic [31:0] data, output int waits);
+    @(posedge apb_pclk);
+    #3.3;
+    apb_presetn = 1'b0;
+    apb_resets++;
+    repeat (2) @(posedge apb_pclk);
+    #3.3;
+    apb_presetn = 1'b1;
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = addr;
+    apb_pwdata = 32'h0;
+    @(posedge apb_pclk);
+    #1.0;
+    apb_penable = 1'b1;
+    waits = 0;
+    @(posedge apb_pclk);
+    while (apb_pready !== 1'b1 && waits < 10) begin
+      waits++;
+      @(posedge apb_pclk);
+    end
+    data = apb_prdata;
+    #1.0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    last_progress = cycle;
+  endtask
+
+  // Short APB reset pulses, through the synchronizer and past it with test_mode
+  task automatic check_apb_reset_pulses();
+    logic [31:0] data;
+    int          waits;
+    phase = "APB reset pulses";
+
+    // Through the synchronizer the internal reset outlasts the port by two or three
+    // cycles, so the read waits and then returns the reset value.
+    reg_write(REG_STEP, 32'h33);
+    pulse_read(REG_STEP, data, waits);
+    if (waits == 0 || waits >= 10 || data !== reg_reset(REG_STEP))
+      fail($sformatf("test_mode 0: read right after a short APB reset pulse: %0d wait states, STEP %h, expected 1 to 9 and %h",
+                     waits, data, reg_reset(REG_STEP)));
+
+    // Past the synchronizer the reset acts and ends with the port, so the same read
+    // completes at once.
+    reg_write(REG_STEP, 32'h33);
+    test_mode = 1'b1;
+    pulse_read(REG_STEP, data, waits);
+    if (waits != 0 || data !== reg_reset(REG_STEP))
+      fail($sformatf("test_mode 1: read right after a short APB reset pulse: %0d wait states, STEP %h, expected none and %h",
+                     waits, data, reg_reset(REG_STEP)));
+
+    // Leave test mode only once the synchronizer has seen the port high for a while, so
+    // that its own copy of the pulse cannot show.
+    repeat (6) @(posedge apb_pclk);
+    test_mode = 1'b0;
+    $display("APB reset pulses done at %0.1f ns", $realtime);
   endtask
 
   // Register checks with the core idle, before any commit
@@ -1058,14 +1283,20 @@ module dme_tb;
       end
       gate[f] = 1'b1;
 
+      // fill and window holds
+      if (test_name == "fill_hold") begin
+        if (f == 0) ring_holds(0);
+        if (f == 1) fill_holds(1);
+      end
+
       // resets in mid-traffic
       if (test_name == "resets") begin
         if (f == 0 || f == 1 || f == 3) apb_reset(f, f != 1);
-        else if (f == 2) begin
-          phase = "waiting for the middle of frame 2";
-          while (out_frame[0] == 2 && out_beat[0] < beats[NR][2] / 2) @(posedge clk);
-          if (out_frame[0] != 2) fail("frame 2 ended before the core reset");
-          core_reset(3);
+        else if (f == 2 || f == 4) begin
+          phase = $sformatf("waiting for the middle of frame %0d", f);
+          while (out_frame[0] == f && out_beat[0] < beats[NR][f] / 2) @(posedge clk);
+          if (out_frame[0] != f) fail($sformatf("frame %0d ended before the core reset", f));
+          core_reset(f + 1, 1'b1, f == 4);
           abandoned = 1'b1;
         end
       end
@@ -1145,6 +1376,7 @@ module dme_tb;
       end
       "sof_errors": irq_enable = 32'h3;
       "registers":  case_name = "narrow";
+      "fill_hold":  ;
       default:      abort_run($sformatf("unknown test %s", test_name));
     endcase
     if (test_name != "registers") case_name = test_name;
@@ -1158,6 +1390,7 @@ module dme_tb;
       for (int s = 0; s < 3; s++) taken[s][f] = 0;
     end
     for (int f = 0; f < frames && (f == 0 || !new_segment(f)); f++) seg_open[f] = 1'b1;
+    hold_frame = '{-1, -1, -1};
     // Throughput runs hold only the frames that the next frame's commit must wait for.
     if (early_gate)
       for (int f = 0; f < frames; f++)
@@ -1165,8 +1398,29 @@ module dme_tb;
 
     // frames that the reset and register sequences rely on
     if (test_name == "resets" &&
-        !(frames >= 5 && !new_segment(1) && !new_segment(2) && new_segment(3) && !new_segment(4)))
-      abort_run("the resets case needs a segment of three frames followed by one of two or more");
+        !(frames >= 6 && !new_segment(1) && !new_segment(2) && new_segment(3) && !new_segment(4) &&
+          new_segment(5)))
+      abort_run("the resets case needs segments of three, two and one or more frames");
+
+    // The fill_hold run needs more than 32 strips a line, a second row and the same frame
+    // size twice. Frame 0's fill is held back by the windows, frame 1's from the start.
+    if (test_name == "fill_hold") begin
+      if (!(frames >= 2 && !new_segment(1) && frame_height[0] >= 2 && frame_height[1] >= 2 &&
+            frame_width[0] == frame_width[1] && strip_count(0) >= 35 &&
+            RING_STOP[1] < frame_width[0]))
+        abort_run("the fill_hold case needs two frames of the same size, two rows and at least 35 strips");
+      // Every strip of row 0 held one line short, so that each ring position is once the
+      // first incomplete one; strips 0-2 also held whole; then row 1 after its strip 3,
+      // while row 0's strips still sit in the positions after it.
+      for (int s = 1; s < strip_count(1); s++) begin
+        fill_stop.push_back(32 * s + 31);
+        if (s == 2) fill_stop.push_back(32 * 3);
+      end
+      fill_stop.push_back(32 * strip_count(1) + 32 * 4);
+      hold_frame[CW] = 0;
+      hold_beat[CW] = 4 * RING_STOP[0];
+      set_fill_hold(1, 0);
+    end
     if (test_name == "sof_errors" && !(frames >= 2 && !new_segment(1) && uses_prior(1)))
       abort_run("the sof_errors case needs a second frame that uses prior records");
 
@@ -1233,6 +1487,7 @@ module dme_tb;
     if (test_name == "registers") begin
       irq_enable = 32'h0;
       check_registers_idle();
+      check_apb_reset_pulses();
     end
     run_frames();
     finish_run();
