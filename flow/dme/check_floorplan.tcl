@@ -210,6 +210,7 @@ if {$stage eq "placed"} {
   if {![dict size $first_stages]} { fail "no synchronizer first stage found" }
 
   set lengths {}
+  set apb_length 0
   set on_chains 0
   for {set chain 0} {$chain < 16} {incr chain} {
     set in_port [$block findBTerm "scan_in\[$chain\]"]
@@ -238,9 +239,16 @@ if {$stage eq "placed"} {
     }
     if {!$ended} continue
     incr on_chains [llength $flops]
-    lappend lengths [llength $flops]
+    set expected [expr {$chain == $scan_apb_chain ? "apb_pclk" : "clk"}]
+    if {$chain == $scan_apb_chain} {
+      set apb_length [llength $flops]
+    } else {
+      lappend lengths [llength $flops]
+    }
     if {[dict size $domains] != 1 || [lindex [dict keys $domains] 0] eq ""} {
       fail "chain $chain spans the clocks [dict keys $domains]"
+    } elseif {[lindex [dict keys $domains] 0] ne $expected} {
+      fail "chain $chain is on [dict keys $domains], not $expected"
     }
     if {[dict exists $first_stages [[lindex $flops end] getName]]} {
       fail "chain $chain ends on the synchronizer first stage [[lindex $flops end] getName]"
@@ -255,13 +263,24 @@ if {$stage eq "placed"} {
     }
     puts "chain $chain: [llength $flops] flops on [dict keys $domains]"
   }
-  if {[llength $lengths] == 16 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
-    fail "chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops differ by more than one"
+  # The clk chains are balanced among themselves. The pclk chain holds only the pclk flops, so it
+  # is shorter and never sets the shift.
+  if {[llength $lengths] == 15} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    if {$longest - $shortest > 1} { fail "clk chains of $shortest to $longest flops differ by more than one" }
+    if {$apb_length > $longest} { fail "the pclk chain ($apb_length flops) is longer than the clk chains ($longest)" }
   }
   set flops 0
   foreach inst [$block getInsts] {
-    if {[regexp {^SDFH} [[$inst getMaster] getName]]} { incr flops }
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} { fail "[$inst getName] is not a scan flop" }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFF} $master]} { fail "[$inst getName] is not a scan flop" }
+    if {![regexp {^SDFH} $master]} continue
+    incr flops
+    # A flop whose D and SI share a net copies its chain neighbour and serves only the shift.
+    if {[[$inst findITerm D] getNet] eq [[$inst findITerm SI] getNet]} {
+      fail "[$inst getName] serves only the shift (D on its scan input)"
+    }
   }
   if {$flops != $on_chains} { fail "[expr {$flops - $on_chains}] scan flops are on no chain" }
 }

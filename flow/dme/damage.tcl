@@ -97,10 +97,10 @@ switch $::env(DAMAGE) {
     puts "damage: [$last getName] cut out of chain 0"
   }
   chain_mixed {
-    # A pclk flop spliced into chain 0
+    # The first flop of the pclk chain spliced into chain 0
     set victim ""
-    foreach inst [$block getInsts] {
-      if {[regexp {^SDFH} [[$inst getMaster] getName]] && [string match scan_pad_* [$inst getName]]} { set victim $inst; break }
+    foreach iterm [[[$block findBTerm "scan_in\[15\]"] getNet] getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} { set victim [$iterm getInst] }
     }
     set first [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms]
     set head [lindex $first 0]
@@ -113,6 +113,25 @@ switch $::env(DAMAGE) {
     [$victim findITerm QN] connect $spliced
     $head connect $spliced
     puts "damage: [$victim getName] spliced into chain 0"
+  }
+  shift_only {
+    # A flop on pclk that only copies its neighbour, put at the end of the pclk chain
+    foreach iterm [[[$block findBTerm "scan_out\[15\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    }
+    set previous [[$buffer findITerm A] getNet]
+    set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R] damage_shift]
+    set output [odb::dbNet_create $block damage_shift_q]
+    [$flop findITerm D] connect $previous
+    [$flop findITerm SI] connect $previous
+    [$flop findITerm SE] connect [[$block findBTerm scan_en] getNet]
+    [$flop findITerm CLK] connect [[$block findBTerm apb_pclk] getNet]
+    [$flop findITerm QN] connect $output
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $output
+    $flop setLocation {*}[$buffer getLocation]
+    $flop setPlacementStatus PLACED
+    puts "damage: damage_shift added at the end of chain 15"
   }
   default {
     error "no such damage $::env(DAMAGE)"

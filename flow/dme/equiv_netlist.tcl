@@ -11,14 +11,12 @@ foreach master $macro_masters {
 read_db $::env(STAGE_DB)
 
 # The scan outputs are tied low in the RTL and carry the chains here, so neither side keeps them.
-# With them go their buffers and the padding flops of the APB chain, which feed nothing else.
+# Their buffers, which feed nothing else, go with them.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
 foreach inst [$block getInsts] {
-  if {[string match {scan_out_buf_*} [$inst getName]] || [string match {scan_pad_*} [$inst getName]]} {
-    odb::dbInst_destroy $inst
-  }
+  if {[string match {scan_out_buf_*} [$inst getName]]} { odb::dbInst_destroy $inst }
 }
 write_verilog -remove_cells $tap_master $::env(NETLIST_OUT)

@@ -332,12 +332,11 @@ proc scan_stitch {sync_file chains apb_chain fanout buffer report} {
   set core_count [scan_count $core_units]
   set apb_count [scan_count $apb_units]
 
-  # The longest chain sets the length. The APB chain is padded up to one flop short of it with
-  # shift-only flops on pclk, since pclk has far fewer flops than a chain.
+  # The clk chains share the clk flops within one flop. The pclk chain holds only the pclk flops and
+  # stays shorter, so the longest clk chain sets the shift.
   set core_sizes [scan_shares $core_count [expr {$chains - 1}]]
   set length [lindex $core_sizes 0]
   if {$apb_count > $length} { error "scan: $apb_count pclk flops need more than one chain of $length" }
-  set padding [expr {max(0, $length - 1 - $apb_count)}]
 
   # Regions for the core chains: three columns of five
   set regions [scan_regions $core_units $core_sizes 3]
@@ -359,7 +358,7 @@ proc scan_stitch {sync_file chains apb_chain fanout buffer report} {
   # Wire each chain from scan_in to scan_out
   set lengths {}
   set channel [open $report w]
-  puts $channel "chain\tclock\tflops\tpadding\tfirst\tlast"
+  puts $channel "chain\tclock\tflops\tfirst\tlast"
   for {set chain 0} {$chain < $chains} {incr chain} {
     set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set out_bterm [$block findBTerm "scan_out\[$chain\]"]
@@ -372,35 +371,13 @@ proc scan_stitch {sync_file chains apb_chain fanout buffer report} {
       [$inst findITerm SI] connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    set pads 0
-    if {$chain == $apb_chain} {
-      # The padding flops go in a row along the south edge, where the APB ports are.
-      set clock_net [[$block findBTerm apb_pclk] getNet]
-      set core [$block getCoreArea]
-      set master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
-      set y [expr {[$core yMin] + [$master getHeight] * 8}]
-      for {set pad 0} {$pad < $padding} {incr pad} {
-        set x [expr {[$core xMin] + ($pad + 1) * [$core dx] / ($padding + 2)}]
-        set inst [odb::dbInst_create $block $master "scan_pad_$pad"]
-        set net [odb::dbNet_create $block "scan_pad_q_$pad"]
-        [$inst findITerm SI] connect $previous
-        [$inst findITerm D] connect $previous
-        [$inst findITerm CLK] connect $clock_net
-        [$inst findITerm QN] connect $net
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        lappend flops $inst
-        set previous $net
-        incr pads
-      }
-    }
     set out_net [$out_bterm getNet]
     scan_free_output $out_net
     lassign [scan_location [lindex $flops end]] x y
     scan_buffer "scan_out_buf_$chain" $buffer $previous $out_net $x $y
     lappend lengths [llength $flops]
     set domain [expr {$chain == $apb_chain ? "pclk" : "clk"}]
-    puts $channel "$chain\t$domain\t[llength $flops]\t$pads\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
+    puts $channel "$chain\t$domain\t[llength $flops]\t[[lindex $flops 0] getName]\t[[lindex $flops end] getName]"
   }
   close $channel
 
@@ -429,6 +406,6 @@ proc scan_stitch {sync_file chains apb_chain fanout buffer report} {
   foreach pin [lindex $top 0] { [lindex $pin 0] connect $scan_en_net }
 
   puts "scan: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops,\
-    $core_count on clk, $apb_count on pclk and $padding padding flops"
+    $core_count on clk and $apb_count on pclk"
   return $lengths
 }
