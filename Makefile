@@ -81,9 +81,17 @@ $(BUILD)/3_2_place.odb: $(BUILD)/place.stamp
 	PICTURE_DEF=$(BUILD)/3_2_place.def PICTURE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/picture.log 2>&1
 
+# Clock trees, SRAM clocks and repair at both corners
+$(BUILD)/cts.stamp: $(BUILD)/3_2_place.odb FORCE
+	$(call stamp,$(BUILD)/3_2_place.odb $(SDC) $(SETUP) $(FLOW)/timing.tcl $(FLOW)/clock.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
+	$(call timed,cts,STAGE_DB=$(BUILD)/3_2_place.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/clock.tcl)
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_2_place.odb
+cts: $(BUILD)/4_cts.odb
 
 # Checks: constraints and legality after global placement and after detailed placement, in both modes
 CHECK_PLACED = STAGE_DB=$(1) MODE_SDC=$(2) GRID_ONLY=$(3) $(PNR) $(FLOW)/check_placed.tcl
@@ -136,6 +144,8 @@ check-floorplan-selftest: $(BUILD)/3_2_place.odb
 	  $(call CHECK_FLOORPLAN,$(SELFTEST)/chain_short.odb,placed),on no chain)
 	$(call expect_fail,chain_mixed,$(call DAMAGED,$(BUILD)/3_2_place.odb,chain_mixed) \
 	  $(call CHECK_FLOORPLAN,$(SELFTEST)/chain_mixed.odb,placed),spans the clocks)
+	$(call expect_fail,shift_only,$(call DAMAGED,$(BUILD)/3_2_place.odb,shift_only) \
+	  $(call CHECK_FLOORPLAN,$(SELFTEST)/shift_only.odb,placed),serves only the shift)
 
 # Equivalence of the placed netlist (scan held off) with the RTL
 equiv: $(BUILD)/3_2_place.odb
@@ -151,6 +161,76 @@ equiv-selftest: equiv
 	$(call expect_fail,equiv,EQUIV_DIR=$(SELFTEST)/equiv EQUIV_NETLIST=$(SELFTEST)/equiv_bad.v EQUIV_STAGES=$(BUILD)/synth/stages \
 	  EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(THREADS) $(EQUIV),NOT-EQUIVALENT)
 
+# Simulation checks, built under build/s. A run passes on exit 0 and its pass line, which a run
+# that ends early lacks. Its self-test must see the run fail and print the given message.
+SIM_BUILD := build/s
+BAD := $(SIM_BUILD)/bad
+define sim_run
+@mkdir -p $(SIM_BUILD)
+@start=$$SECONDS; $(2) > $(SIM_BUILD)/$(1).log 2>&1 || { tail -30 $(SIM_BUILD)/$(1).log; exit 1; }; \
+grep -q -- '$(3)' $(SIM_BUILD)/$(1).log || { echo "$(1): no '$(3)' in the log"; tail -5 $(SIM_BUILD)/$(1).log; exit 1; }; \
+echo "$(1) passed in $$((SECONDS - start)) s"
+endef
+define sim_expect_fail
+@mkdir -p $(SIM_BUILD)
+@if $(2) > $(SIM_BUILD)/$(1).log 2>&1 && grep -q -- '$(3)' $(SIM_BUILD)/$(1).log; then \
+  echo "selftest $(1): the check passed a bad copy"; exit 1; \
+elif grep -q -- '$(4)' $(SIM_BUILD)/$(1).log; then echo "selftest $(1): fails as it should ($(4))"; \
+else echo "selftest $(1): failed without saying '$(4)'"; tail -5 $(SIM_BUILD)/$(1).log; exit 1; fi
+endef
+
+# Scan shift of the placed netlist, each chain against its length and clock in the chain report
+STDCELL := $(KIT)/verilog/stdcell
+CELL_MODELS := $(wildcard $(STDCELL)/asap7sc7p5t_*.v)
+LVT_MODELS := $(patsubst $(STDCELL)/%.v,$(SIM_BUILD)/cells/%_L.v,$(CELL_MODELS))
+SCAN_REPORT := $(REPORTS)/scan_chains.txt
+SCAN_SIM = $(call SIM_GATES,dme_scan_tb,tb/dme_scan_tb.sv tb/scan_sram_models.sv $(1),$(CELL_MODELS) $(LVT_MODELS),+chains=$(2))
+
+# The kit models only the RVT cells. An LVT cell has the same function, so its model is the RVT
+# one renamed.
+$(SIM_BUILD)/cells/%_L.v: $(STDCELL)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+scan-sim: $(BUILD)/3_2_place.odb $(LVT_MODELS)
+	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(STDCELL)"; exit 1; }
+	$(call sim_run,scan_sim,$(call SCAN_SIM,$(BUILD)/3_2_place.v,$(SCAN_REPORT)),scan shift passed)
+
+# Bad copies: a chain one stage short, an inverted scan output, an SRAM enabled during the shift,
+# and the pclk chain listed on clk
+scan-sim-selftest: $(BUILD)/3_2_place.odb $(LVT_MODELS)
+	@mkdir -p $(BAD)
+	python3 $(FLOW)/scan_sim_skip.py $(BUILD)/3_2_place.v $(SCAN_REPORT) $(BAD)/skip.v --chain 3
+	python3 $(FLOW)/damage_netlist.py $(BUILD)/3_2_place.v $(BAD)/invert.v 'scan_out[5]'
+	sed '0,/\.ce_in([^)]*)/s//.ce_in(scan_en)/' $(BUILD)/3_2_place.v > $(BAD)/enabled.v
+	sed 's/\tpclk\t/\tclk\t/' $(SCAN_REPORT) > $(BAD)/clock.txt
+	$(call sim_expect_fail,scan_sim_skip,$(call SCAN_SIM,$(BAD)/skip.v,$(SCAN_REPORT)),scan shift passed,chain 3 shifts as)
+	$(call sim_expect_fail,scan_sim_invert,$(call SCAN_SIM,$(BAD)/invert.v,$(SCAN_REPORT)),scan shift passed,chain 5 shifts as)
+	$(call sim_expect_fail,scan_sim_enabled,$(call SCAN_SIM,$(BAD)/enabled.v,$(SCAN_REPORT)),scan shift passed,ce_in is 1)
+	$(call sim_expect_fail,scan_sim_clock,$(call SCAN_SIM,$(BUILD)/3_2_place.v,$(BAD)/clock.txt),scan shift passed,scan shift failed)
+
+# Four-state run of the testbench on the RTL, whose assertions allow no unknown output after reset
+ICG_MODEL := $(wildcard $(STDCELL)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+XCHECK = $(call SIM_RTL,dme_tb,tb/dme_tb.sv tb/sram_models.sv $(1),$(ICG_MODEL),+test=$(2))
+
+xcheck:
+	@test -n "$(ICG_MODEL)" || { echo "xcheck: no model of the ICG cells in $(STDCELL)"; exit 1; }
+	$(call sim_run,xcheck_narrow,$(call XCHECK,$(RTL),narrow),BENCH PASS)
+	$(call sim_run,xcheck_resets,$(call XCHECK,$(RTL),resets),BENCH PASS)
+
+# Bad copies of the RTL without the reset of dp_valid, and without that of the interrupt status.
+# The second still prints BENCH PASS, so only the exit code of the run catches it.
+NO_DP_VALID_RESET := $(patsubst rtl/dme_depth.sv,$(BAD)/dme_depth.sv,$(RTL))
+NO_IRQ_RESET := $(patsubst rtl/dme_regs.sv,$(BAD)/dme_regs.sv,$(RTL))
+xcheck-selftest:
+	@mkdir -p $(BAD)
+	sed "/dp_valid <= 1'b0;/d" rtl/dme_depth.sv > $(BAD)/dme_depth.sv
+	sed "/irq_status <= '0;/d" rtl/dme_regs.sv > $(BAD)/dme_regs.sv
+	$(call sim_expect_fail,xcheck_dp_valid,$(call XCHECK,$(NO_DP_VALID_RESET),narrow),BENCH PASS,high during the core reset)
+	$(call sim_expect_fail,xcheck_irq,$(call XCHECK,$(NO_IRQ_RESET),narrow),BENCH PASS,unknown value on an APB output)
+
+.PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest
+
 # Sign-off's early check of constraints and taps on the placed layout
 SIGNOFF_CONFIG := signoff/dme.toml
 early: $(BUILD)/3_2_place.odb
@@ -158,5 +238,37 @@ early: $(BUILD)/3_2_place.odb
 
 ci-flow: check-placed check-floorplan check-placed-selftest check-floorplan-selftest
 
-.PHONY: all synth floorplan place early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
+.PHONY: all synth floorplan place cts route gds early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
 FORCE:
+
+# Vt shares (SLVT at most 25% of the instances) and the count of cells the kit update bans
+VT_LEFS := $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_CELLS = python3 $(FLOW)/check_cells.py --def $(1) --lef $(VT_LEFS) --report $(2)
+
+check-cells: $(BUILD)/3_2_place.odb
+	$(call CHECK_CELLS,$(BUILD)/3_2_place.def,$(REPORTS)/place_cells.txt)
+
+# A copy with every third RVT cell made SLVT must fail.
+check-cells-selftest: $(BUILD)/3_2_place.odb
+	@mkdir -p $(SELFTEST)
+	awk '/^COMPONENTS/ {inside = 1} /^END COMPONENTS/ {inside = 0} \
+	  inside && /_ASAP7_75t_R / && ++count % 3 == 0 {sub(/_ASAP7_75t_R /, "_ASAP7_75t_SL ")} {print}' \
+	  $(BUILD)/3_2_place.def > $(SELFTEST)/slvt.def
+	$(call expect_fail,slvt,$(call CHECK_CELLS,$(SELFTEST)/slvt.def,$(SELFTEST)/slvt.txt),SLVT share)
+
+.PHONY: check-cells check-cells-selftest
+
+# Model tests and the generated cases
+model-check:
+	python3 -m pytest -q -p no:cacheprovider model
+	python3 model/gen_cases.py --check
+
+# Sign-off's function checks: lock, design, testbench, coverage and mutants
+function-check:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+
+# The README's test command
+ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
+  xcheck xcheck-selftest
+
+.PHONY: model-check function-check ci
