@@ -98,9 +98,17 @@ switch $::env(DAMAGE) {
   }
   chain_mixed {
     # The first flop of the pclk chain spliced into chain 0
+    # follow the port's buffers to the first SI pin
     set victim ""
-    foreach iterm [[[$block findBTerm "scan_in\[15\]"] getNet] getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} { set victim [$iterm getInst] }
+    set net [[$block findBTerm "scan_in\[15\]"] getNet]
+    while {$victim eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { set victim [$iterm getInst] }
+        if {[[$iterm getMTerm] getName] eq "A"} { set next [[[$iterm getInst] findITerm Y] getNet] }
+      }
+      if {$victim eq "" && $next eq ""} { error "no scan flop behind scan_in\[15\]" }
+      if {$victim eq ""} { set net $next }
     }
     set first [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms]
     set head [lindex $first 0]
