@@ -122,8 +122,10 @@ under ``runs/``.
        that 36 more blocks of row r still need.
      - A strip table per ring position (row and strip held), not a lead
        count.
-     - ``row_end``: two full-width rows of moving picture with a fill
-       source that never stalls, checked against the model.
+     - ``row_end``: two full-width rows of moving picture near
+       (-44, -12) with a fill source that never stalls, checked against
+       the model; ``fill_hold``: the fill's ring limit counted to the beat
+       across a row end, and the search's strip check at every strip.
    * - R13
      - high
      - In a grid of M1/M2, M5, M6, M8 and M9, M6 and M8 are both
