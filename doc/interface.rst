@@ -271,7 +271,9 @@ Core reset (``rst_n`` low)
   is abandoned, and its remaining beats on every stream are neither taken
   nor sent: every input ready and every output valid is low from the
   internal reset on. The APB registers keep their values, and
-  ``STATUS.core_reset`` reads 1. When the reset ends, the core fetches
+  ``STATUS.core_reset`` reads 1. When the reset ends, the core keeps its
+  request low for 64 clk cycles (about 72 ns) and until the APB side has
+  dropped any answer to a request from before the reset. It then fetches
   the current register values from the APB side without waiting for a
   commit, starts the frame count at 0 and uses pan (0, 0) for its first
   frame unless the pan is forced. A beat offered in the first cycle after
@@ -279,14 +281,21 @@ Core reset (``rst_n`` low)
 
 APB reset (``apb_presetn`` low)
   Every APB register returns to its reset value, ``apb_pready`` is low,
-  so no transfer completes, and ``apb_irq`` is low. The core is not
+  so no transfer completes, and ``apb_irq`` is low. If the reset comes
+  while the APB side is answering a register transfer that carries the
+  registers, the registers and ``COMMIT`` keep their values until that
+  answer has dropped, at most four ``apb_pclk`` cycles after the internal
+  reset starts, and then take their reset values. The core is not
   disturbed: it finishes the frame it is on with the values it took at
   that frame's start. It starts no further frame until the APB side is
   out of reset and has answered the register transfer. That answer
   carries no new values, because the reset cleared any pending commit, so
   the core keeps its values until software writes the registers again
   and commits. An access started in the first cycle after the reset ends
-  waits (``apb_pready`` low) until the internal reset has released.
+  waits (``apb_pready`` low) until the internal reset has released and
+  any such answer has dropped. A reset pulse of any length that the
+  synchronizer (or, in test mode, the direct path) sees has these effects
+  in full.
 
 Registers
 ---------
@@ -399,9 +408,14 @@ status and answers. An initial transfer always carries the registers; a
 frame transfer carries them only if ``COMMIT`` was written since the last
 transfer, and otherwise the core keeps its values. Every transfer that
 carries the registers clears ``COMMIT``, the initial one too. The core then drops
-the request and the APB side drops its answer. Request and answer reset
-to idle in both domains, so a reset of either side creates no transfer.
-A frame never runs with a mix of old and new values.
+the request and the APB side drops its answer. A core reset drops the
+request, and the core raises the next one only after 64 clk cycles and
+once the answer is low, so the APB side always sees the request fall
+and an answer to an earlier request never completes the new one. An APB
+reset leaves the answer as it is, and the answer drops only after the
+request, as in any transfer. The values that an answer carries do not
+change while it is high, even under an APB reset. A frame never runs
+with a mix of old and new values.
 
 A transfer takes about two ``apb_pclk`` and two ``clk`` cycles each way,
 about 50 ns. While ``CTRL.enable`` is 0 the core repeats frame transfers

@@ -87,6 +87,11 @@ module dme_regs (
   // answer, held by the APB side while apb_answer is high
   logic        answer_new;
 
+  // APB reset of the register file, held back under a live answer
+  logic        answer_live;
+  logic        reset_owed;
+  logic        file_reset;
+
   dme_sync u_request_sync (
     .clk (pclk),
     .d   (core_request),
@@ -123,7 +128,21 @@ module dme_regs (
   assign access_done = apb_psel && apb_penable && apb_pready;
   assign write_strobe = access_done && apb_pwrite && mapped;
   assign transfer_open = core_request_sync || apb_answer;
-  assign take_status = !prst && core_request_sync && !apb_answer;
+  assign take_status = !file_reset && core_request_sync && !apb_answer;
+
+  // While an answer that carries the registers is high, the core may take the register
+  // file at any clk edge. An APB reset in that time is kept owed for the register file,
+  // the commit flag and answer_new until the answer has dropped, and pready stays low
+  // until then to keep accesses from seeing the old values. An answer without the
+  // registers does not hold the reset back, and an access right after a short reset then
+  // completes at once. At power-on an answer left high by the start state drops once the
+  // core's reset has cleared the request, and the register file is reset then.
+  assign answer_live = apb_answer && answer_new;
+  assign file_reset = (prst || reset_owed) && !answer_live;
+
+  always_ff @(posedge pclk) begin
+    reset_owed <= (prst || reset_owed) && answer_live;
+  end
 
   // register file, one gated clock per register
   logic        ctrl_enable;
@@ -178,35 +197,35 @@ module dme_regs (
   assign write_irq_enable = write_strobe && (word_address == ADDR_IRQ_ENABLE);
 
   dme_clock_gate u_gate_ctrl (
-    .clk (pclk), .en (write_ctrl), .rst (prst), .scan_en (scan_en), .gclk (gclk_ctrl)
+    .clk (pclk), .en (write_ctrl), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_ctrl)
   );
   dme_clock_gate u_gate_frame_size (
-    .clk (pclk), .en (write_frame_size), .rst (prst), .scan_en (scan_en), .gclk (gclk_frame_size)
+    .clk (pclk), .en (write_frame_size), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_frame_size)
   );
   dme_clock_gate u_gate_active_x (
-    .clk (pclk), .en (write_active_x), .rst (prst), .scan_en (scan_en), .gclk (gclk_active_x)
+    .clk (pclk), .en (write_active_x), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_active_x)
   );
   dme_clock_gate u_gate_active_y (
-    .clk (pclk), .en (write_active_y), .rst (prst), .scan_en (scan_en), .gclk (gclk_active_y)
+    .clk (pclk), .en (write_active_y), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_active_y)
   );
   dme_clock_gate u_gate_penalty (
-    .clk (pclk), .en (write_penalty), .rst (prst), .scan_en (scan_en), .gclk (gclk_penalty)
+    .clk (pclk), .en (write_penalty), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_penalty)
   );
   dme_clock_gate u_gate_step (
-    .clk (pclk), .en (write_step), .rst (prst), .scan_en (scan_en), .gclk (gclk_step)
+    .clk (pclk), .en (write_step), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_step)
   );
   dme_clock_gate u_gate_depth (
-    .clk (pclk), .en (write_depth), .rst (prst), .scan_en (scan_en), .gclk (gclk_depth)
+    .clk (pclk), .en (write_depth), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_depth)
   );
   dme_clock_gate u_gate_pan_set (
-    .clk (pclk), .en (write_pan_set), .rst (prst), .scan_en (scan_en), .gclk (gclk_pan_set)
+    .clk (pclk), .en (write_pan_set), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_pan_set)
   );
   dme_clock_gate u_gate_irq_enable (
-    .clk (pclk), .en (write_irq_enable), .rst (prst), .scan_en (scan_en), .gclk (gclk_irq_enable)
+    .clk (pclk), .en (write_irq_enable), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_irq_enable)
   );
 
   always_ff @(posedge gclk_ctrl) begin
-    if (prst) begin
+    if (file_reset) begin
       ctrl_enable <= 1'b0;
       ctrl_prior_valid <= 1'b0;
       ctrl_pan_force <= 1'b0;
@@ -218,7 +237,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_frame_size) begin
-    if (prst) begin
+    if (file_reset) begin
       size_width <= 8'd240;
       size_height <= 10'd540;
     end else begin
@@ -228,7 +247,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_active_x) begin
-    if (prst) begin
+    if (file_reset) begin
       active_x_first <= 10'd0;
       active_x_end <= 10'd960;
     end else begin
@@ -238,7 +257,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_active_y) begin
-    if (prst) begin
+    if (file_reset) begin
       active_y_first <= 10'd0;
       active_y_end <= 10'd540;
     end else begin
@@ -248,7 +267,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_penalty) begin
-    if (prst) begin
+    if (file_reset) begin
       penalty_spatial <= 8'd0;
       penalty_update <= 8'd16;
       penalty_temporal <= 8'd8;
@@ -262,7 +281,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_step) begin
-    if (prst) begin
+    if (file_reset) begin
       step <= 8'd2;
     end else begin
       step <= apb_pwdata[7:0];
@@ -270,7 +289,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_depth) begin
-    if (prst) begin
+    if (file_reset) begin
       depth_gain <= 8'd16;
       depth_shift <= 4'd2;
       depth_alpha <= 8'd128;
@@ -284,7 +303,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_pan_set) begin
-    if (prst) begin
+    if (file_reset) begin
       pan_set_x <= '0;
       pan_set_y <= '0;
     end else begin
@@ -294,7 +313,7 @@ module dme_regs (
   end
 
   always_ff @(posedge gclk_irq_enable) begin
-    if (prst) begin
+    if (file_reset) begin
       irq_enable <= '0;
     end else begin
       irq_enable <= apb_pwdata[1:0];
@@ -321,15 +340,25 @@ module dme_regs (
   assign write_error = write_strobe && (word_address == ADDR_ERROR);
   assign write_irq_status = write_strobe && (word_address == ADDR_IRQ_STATUS);
 
+  // The APB reset leaves the answer alone, and the answer falls only after the request,
+  // as in any transfer (at power-on the core's reset holds the request low, which clears
+  // it). Cleared under a request that was already answered, the answer would rise again
+  // after the reset, the core would take the short low as a finished transfer and start
+  // another, and from then on request and answer alternate every pclk cycle and every
+  // write waits.
   always_ff @(posedge pclk) begin
-    if (prst) begin
-      apb_answer <= 1'b0;
-      answer_new <= 1'b0;
-    end else if (take_status) begin
+    if (take_status) begin
       apb_answer <= 1'b1;
-      answer_new <= transfer_new;
     end else if (!core_request_sync) begin
       apb_answer <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (file_reset) begin
+      answer_new <= 1'b0;
+    end else if (take_status) begin
+      answer_new <= transfer_new;
     end
   end
 
@@ -356,8 +385,17 @@ module dme_regs (
   // A write can land in the same cycle as take_status, because pready was given
   // before the request arrived. Setting wins over clearing in that case.
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (file_reset) begin
       commit_pending <= 1'b0;
+    end else if (write_commit) begin
+      commit_pending <= 1'b1;
+    end else if (take_status && transfer_new) begin
+      commit_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (prst) begin
       running <= 1'b0;
       measured_pan_x <= '0;
       measured_pan_y <= '0;
@@ -365,12 +403,6 @@ module dme_regs (
       error_bits <= '0;
       irq_status <= '0;
     end else begin
-      if (write_commit) begin
-        commit_pending <= 1'b1;
-      end else if (take_status && transfer_new) begin
-        commit_pending <= 1'b0;
-      end
-
       error_bits <= error_next;
       irq_status <= irq_status_next;
       if (take_status) begin
@@ -419,7 +451,7 @@ module dme_regs (
   // APB outputs leave flip-flops
   // pready is decided one cycle ahead, in the setup phase or a wait cycle.
   always_ff @(posedge pclk) begin
-    if (prst) begin
+    if (prst || reset_owed) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
@@ -453,12 +485,30 @@ module dme_regs (
   logic [5:0]  error_collect;
   logic        frame_finished;
   logic [9:2]  core_width;
+  logic [5:0]  restart_count;
+  logic        restart_ready;
+  logic        start_request;
 
   assign cfg_width = {core_width, 2'b00};
 
   always_ff @(posedge clk) begin
     core_in_reset <= rst;
   end
+
+  // A core reset can cut a transfer short. We keep the request low for 64 cycles after
+  // the reset (72 ns, about seven pclk periods), so that the APB side surely sees it fall,
+  // and until any answer to the old request has gone. Otherwise that answer can complete
+  // the new request.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      restart_count <= '0;
+    end else if (!restart_ready) begin
+      restart_count <= restart_count + 6'd1;
+    end
+  end
+
+  assign restart_ready = &restart_count;
+  assign start_request = (core_state == CORE_START) && restart_ready && !apb_answer_sync;
 
   // frame_done comes from gates outside, so it is registered before the counter
   always_ff @(posedge clk) begin
@@ -486,7 +536,7 @@ module dme_regs (
       frame_go <= 1'b0;
       case (core_state)
         CORE_START: begin
-          if (!apb_answer_sync) begin
+          if (start_request) begin
             core_request <= 1'b1;
             status_frame_count <= core_frame_count;
             status_pan_x <= meas_pan_x;
@@ -533,10 +583,6 @@ module dme_regs (
   end
 
   // frame count and errors since the last transfer
-  logic status_capture;
-
-  assign status_capture = (core_state == CORE_START) && !apb_answer_sync;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       core_frame_count <= '0;
@@ -547,7 +593,7 @@ module dme_regs (
         core_frame_count <= core_frame_count + 16'd1;
         frame_completed <= 1'b1;
       end
-      if (status_capture) begin
+      if (start_request) begin
         error_collect <= '0;
       end else begin
         error_collect <= error_collect | err_pulse;
