@@ -10,8 +10,8 @@ POPPY_VERSION := poppy 2026-12-14 3b6340a265dc
 SYNTH_FLAT = gatesyn tools/synth.tcl flat
 SYNTH_UNITS = gatesyn tools/synth.tcl units
 
-# Layout: OpenROAD scripts run in laypnr
-PNR = laypnr -exit -no_splash -threads $(THREADS)
+# Layout: OpenROAD scripts run in laypnr, with the options of its own in pnr_options.tcl
+PNR = PNR_OPTIONS=tools/pnr_options.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 # Equivalence of the placed netlist with the RTL
 EQUIV = tools/equiv.sh
