@@ -88,10 +88,39 @@ $(BUILD)/cts.stamp: $(BUILD)/3_2_place.odb FORCE
 $(BUILD)/4_cts.odb: $(BUILD)/cts.stamp
 	$(call timed,cts,STAGE_DB=$(BUILD)/3_2_place.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/clock.tcl)
 
+# Global route and the repair of what the routes cost
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,$(BUILD)/4_cts.odb $(SDC) $(SETUP) $(FLOW)/timing.tcl $(FLOW)/global_route.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	$(call timed,grt,STAGE_DB=$(BUILD)/4_cts.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/global_route.tcl)
+
+# Detailed route, fill, the final database, DEF and netlist, timing on extracted wires
+$(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,$(BUILD)/5_1_grt.odb $(SDC) $(SETUP) $(FLOW)/timing.tcl $(FLOW)/route.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/6_final.odb: $(BUILD)/route.stamp
+	$(call timed,route,STAGE_DB=$(BUILD)/5_1_grt.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/route.tcl)
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(REPORTS)/route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/route_picture.log 2>&1
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(REPORTS)/route_small.png PICTURE_ROUTED=1 PICTURE_HEIGHT=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/route_picture_small.log 2>&1
+
+# GDS: the DEF merged with the kit's cell layouts
+$(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
+	$(call stamp,$(BUILD)/6_final.def $(FLOW)/stream.py,$(KIT))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	$(call timed,gds,STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
+	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
+
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 place: $(BUILD)/3_2_place.odb
 cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 
 # Checks: constraints and legality after global placement and after detailed placement, in both modes
 CHECK_PLACED = STAGE_DB=$(1) MODE_SDC=$(2) GRID_ONLY=$(3) $(PNR) $(FLOW)/check_placed.tcl
@@ -238,7 +267,7 @@ early: $(BUILD)/3_2_place.odb
 
 ci-flow: check-placed check-floorplan check-placed-selftest check-floorplan-selftest
 
-.PHONY: all synth floorplan place cts route gds early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
+.PHONY: all synth floorplan place cts grt route gds early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
 FORCE:
 
 # Vt shares (SLVT at most 25% of the instances) and the count of cells the kit update bans

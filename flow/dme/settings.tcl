@@ -9,7 +9,11 @@ set lef_dir $platform_dir/lef
 set design dme
 set design_vts {L R}
 set macro_masters {fakeram_256x128 fakeram_256x64}
+# The kit ships a second fast SIMPLE RVT view (250407), which sign-off does not read.
+set lib_releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
 set func_sdc constraints/dme_func.sdc
+set shift_sdc constraints/dme_shift.sdc
+set mode_sdcs [dict create func $func_sdc shift $shift_sdc]
 set tiny_drive_cells {*xp*_ASAP7*}
 set dont_use_cells [concat $tiny_drive_cells {*DFFHQx4* *DFFLQ* SDFL* DHL* DLL*}]
 
@@ -47,6 +51,41 @@ set scan_chains 16
 set scan_apb_chain 15
 set scan_en_fanout 24
 set scan_buffer BUFx4_ASAP7_75t_R
+
+# Clock tree
+set clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 30
+set clock_trunk_rule clock_trunk
+# Each SRAM's clock runs ahead of the clk registers' mean so that its inputs meet hold without
+# delay cells. The advance is buffer delay, so it shrinks from SS to FF, and FF binds.
+set sram_advance_least 50
+set sram_repeater_distance 160
+set sram_hold_buffer_alarm 150
+# The registers' extra stage ahead of the SRAM taps is weaker than a tree buffer, which buys
+# more advance.
+set clock_trunk_delay BUFx4f_ASAP7_75t_L
+
+# Repair
+set setup_margin 10
+set hold_margin 4
+# Extracted wires read hold up to 13 ps worse than the global routes did, at the input ports.
+set route_hold_margin 16
+
+# Global and detailed route
+# The kit takes 25% off every layer for pin access. Over the SRAMs, which block M1 to M4, M6 is
+# the only horizontal layer and there are no pins to reach, so M6 and M7 keep more.
+set routing_adjustments {M2-M5 0.25 M6-M7 0.1}
+set port_buffer BUFx4f_ASAP7_75t_R
+# Ports held by case analysis in both modes need no buffer.
+set constant_ports {scan_en test_mode}
+set filler_cells {}
+foreach vt $design_vts {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${size}_ASAP7_75t_$vt
+  }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
 
 # Reports
 # The left-predictor loop in three register stages: the running minimum into the block's winner,
