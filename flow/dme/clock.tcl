@@ -46,8 +46,10 @@ proc place_buffer {name master_name x y} {
   return $inst
 }
 
+# A net named like an instance loses its parasitics when a timer reads them back, so the
+# chain's nets carry a suffix of their own.
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
