@@ -264,7 +264,9 @@ Resets
 
 Each domain has its own reset, synchronized inside in two stages, so an
 internal reset starts and ends two or three cycles of its clock after the
-port.
+port. At power-up the outputs are undefined until the internal reset has
+started, so a source must offer no beat, and a sink must take no beat,
+before the first reset of each domain has been released.
 
 Core reset (``rst_n`` low)
   Every core register returns to its reset value. The frame in progress
