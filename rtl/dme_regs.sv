@@ -531,7 +531,7 @@ module dme_regs (
       status_pan_y <= '0;
       status_error <= '0;
       status_enable <= 1'b0;
-      status_initial <= 1'b0;
+      status_initial <= 1'b1;
     end else begin
       frame_go <= 1'b0;
       case (core_state)
