@@ -170,12 +170,65 @@ def case_letterbox():
     return segment(pictures, regs)
 
 
+# words that a frame transfer carries besides CTRL and FRAME_SIZE
+CARRIED = ("ACTIVE_X", "ACTIVE_Y", "PENALTY", "STEP", "DEPTH", "PAN_SET")
+
+
+def check_sensitive(frame, others):
+    """Raises unless the frame's outputs change when any one carried word comes from others."""
+    expected = model.run_frame(frame["regs"], frame["cur"], frame["pre"])
+    for name in CARRIED:
+        for other in others:
+            if other[name] == frame["regs"][name]:
+                continue
+            regs = dict(frame["regs"], **{name: other[name]})
+            result = model.run_frame(regs, frame["cur"], frame["pre"])
+            if (np.array_equal(result["nr"], expected["nr"])
+                    and np.array_equal(result["dp"], expected["dp"])):
+                raise ValueError(f"{name} {other[name]:#x} leaves the outputs as they are")
+
+
+def pulse_segment(k):
+    """Segment after short core reset k: a 12 x 2 frame on the values that the core fetches
+    itself, then an 8 x 2 frame on values that differ from them in every carried word."""
+    # Vectors just off the forced pan, with |vy| >= 3, so that the step, the pan and
+    # the penalties all show in the records.
+    first_vector = (7 - k % 4, -3 - k % 2)
+    second_vector = (-5 + k % 3, 3 + k % 2)
+    first = segment(scene(12, 2, [first_vector], seed=200 + k),
+                    registers(12, 2, pan_force=True, pan_set=(first_vector[0] - 2, first_vector[1]),
+                              active_x=(1, 11), active_y=(1, 2), penalty=(5, 10, 20, 2), step=7,
+                              depth=(24, 3, 96, 40)))
+    second = segment(scene(8, 2, [second_vector], seed=300 + k),
+                     registers(8, 2, prior=False, pan_force=True,
+                               pan_set=(second_vector[0] + 3, second_vector[1]),
+                               active_x=(2, 7), active_y=(0, 1), penalty=(9, 30, 3, 22), step=4,
+                               depth=(40, 4, 64, 200)))
+    second[0]["new_segment"] = False
+    check_sensitive(first[0], [model.RESET_VALUES])
+    check_sensitive(second[0], [model.RESET_VALUES, first[0]["regs"]])
+    return first + second
+
+
 def case_resets():
     first = scene(16, 4, [(3, -1)] * 3, seed=91)
     second = scene(16, 4, [(-2, 1)] * 2, seed=92)
     third = scene(16, 4, [(1, 2)], seed=93)
-    return (segment(first, registers(16, 4)) + segment(second, registers(16, 4))
-            + segment(third, registers(16, 4)))
+    frames = (segment(first, registers(16, 4)) + segment(second, registers(16, 4))
+              + segment(third, registers(16, 4)))
+
+    # short core and APB resets: twelve two-frame segments, then a frame that a core
+    # reset abandons, then the frame after it
+    for k in range(12):
+        frames += pulse_segment(k)
+    abandoned = segment(scene(16, 2, [(6, -3)], seed=400),
+                        registers(16, 2, pan_force=True, pan_set=(4, -3), penalty=(5, 10, 20, 2),
+                                  step=7, depth=(24, 3, 96, 40)))
+    last = segment(scene(8, 2, [(-2, 4)], seed=401),
+                   registers(8, 2, pan_force=True, pan_set=(1, 4), active_x=(2, 7), active_y=(0, 1),
+                             penalty=(9, 30, 3, 22), step=4, depth=(40, 4, 64, 200)))
+    check_sensitive(last[0], [model.RESET_VALUES])
+    return frames + abandoned + last
 
 
 def case_sof_errors():

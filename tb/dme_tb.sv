@@ -3,7 +3,7 @@
 // Self-checking top-level testbench of dme, driven by the cases in tests/cases
 module dme_tb;
 
-  localparam int MAX_FRAMES = 16;
+  localparam int MAX_FRAMES = 32;
   localparam int CW_DEPTH   = 65536;
   localparam int WF_DEPTH   = 65536;
   localparam int REC_DEPTH  = 16384;
@@ -23,6 +23,30 @@ module dme_tb;
 
   // watchdog
   localparam longint STALL_LIMIT = 20000;
+
+  // Longest wait of one APB access, in pclk cycles, and longest wait for a frame to start
+  // after a short core reset or a commit, in clk cycles. A transfer takes about 50 ns each
+  // way, so both leave a wide margin.
+  localparam int APB_WAIT_LIMIT = 200;
+  localparam int START_LIMIT    = 2000;
+
+  // Short resets in the resets run. Frames 6 to 29 of the resets case form twelve segments
+  // of two frames. A short core reset while the core idles starts each of them, and a short
+  // APB reset right after the second frame's COMMIT separates their frames. One more idle
+  // core reset starts frame 30, and a core reset in the middle of frame 30 starts frame 31.
+  // Before the first segment of each pulse length, SWEEP_STEPS idle core resets of that
+  // length step one clk period at a time through the idle transfers.
+  localparam int PULSE_FIRST    = 6;
+  localparam int PULSE_SEGMENTS = 12;
+  localparam int MID_FRAME      = PULSE_FIRST + 2 * PULSE_SEGMENTS;
+  localparam int MID_EDGES      = 2;
+  localparam int SWEEP_STEPS    = 54;
+
+  // Idle core resets: clk edges with rst_n low, whole pclk cycles after the last register
+  // write, then tenths of a ns after that pclk edge
+  localparam int CORE_PULSE_EDGES  [13] = '{1, 1, 1, 2, 2, 2, 5, 5, 5, 12, 12, 12, 2};
+  localparam int CORE_PULSE_CYCLES [13] = '{0, 2, 4, 1, 3, 5, 0, 2, 4, 1, 3, 5, 3};
+  localparam int CORE_PULSE_TENTHS [13] = '{6, 41, 77, 23, 59, 91, 32, 68, 14, 86, 5, 49, 37};
 
   // length of each fill or window hold in the fill_hold run, in clk cycles
   localparam int HOLD_CYCLES = 2000;
@@ -201,6 +225,8 @@ module dme_tb;
   longint nr_cycle [0:REC_DEPTH-1];
   int     apb_resets = 0;
   int     commits = 0;
+  int     core_pulses = 0;
+  int     new_values_kept = 0;
 
   // Source holds: stream s offers no beat k >= hold_beat[s] of frame hold_frame[s]
   int     hold_frame [3];
@@ -400,6 +426,9 @@ module dme_tb;
 
   // Whether stream s may offer its next item of frame f (beat k, or a junk beat before beat 0)
   function automatic bit may_offer(input int s, input int f, input int k, input int junk);
+    // The core's readies are only defined once the power-on reset has passed its
+    // synchronizer, so no beat is offered before the release.
+    if (!core_released) return 1'b0;
     if (!seg_open[f]) return 1'b0;
     // The memory fabric sends prior records only once the frame before has produced them.
     if (s == PR && k == 0 && junk == 0 && f > 0 && beats[PR][f-1] == 0 && !started[f]) return 1'b0;
@@ -680,6 +709,7 @@ module dme_tb;
   // APB master
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr, input bit now = 1'b0);
+    int waits;
     if (!now) begin
       @(posedge apb_pclk);
       #1.0;
@@ -692,7 +722,15 @@ module dme_tb;
     @(posedge apb_pclk);
     #1.0;
     apb_penable = 1'b1;
-    do @(posedge apb_pclk); while (apb_pready !== 1'b1);
+    waits = 0;
+    @(posedge apb_pclk);
+    while (apb_pready !== 1'b1) begin
+      waits++;
+      if (waits > APB_WAIT_LIMIT)
+        abort_run($sformatf("%s of %s still waits after %0d pclk cycles, while %s",
+                            write ? "write" : "read", reg_name(addr), APB_WAIT_LIMIT, phase));
+      @(posedge apb_pclk);
+    end
     rdata = apb_prdata;
     slverr = apb_pslverr;
     #1.0;
@@ -804,14 +842,20 @@ module dme_tb;
     reg_expect(REG_IRQ_ENABLE, irq_enable, what);
   endtask
 
-  task automatic check_reset_values(input bit power_on, input bit skip_irq_enable, input string what);
+  // With the core idle after completed frames, a transfer right after an APB reset may
+  // bring a frame count that differs from the cleared FRAME_COUNT, so IRQ_STATUS.frame is
+  // not checked then.
+  task automatic check_reset_values(input bit power_on, input bit skip_irq_enable, input string what,
+                                    input bit frames_done = 1'b0);
     logic [31:0] status;
     reg_expect(REG_ID, ID_VALUE, what);
     for (int v = 0; v < 8; v++) reg_expect(VALUE_REG[v], reg_reset(VALUE_REG[v]), what);
     reg_expect(REG_COMMIT, 32'h0, what);
     if (!skip_irq_enable) reg_expect(REG_IRQ_ENABLE, 32'h0, what);
     reg_expect(REG_ERROR, 32'h0, what);
-    reg_expect(REG_IRQ_STATUS, 32'h0, what);
+    reg_read(REG_IRQ_STATUS, status);
+    if ((status & (frames_done ? 32'h2 : 32'h3)) !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS reads %h", what, status));
     reg_read(REG_STATUS, status);
     // After an APB reset alone, running, PAN and FRAME_COUNT wait for the next transfer.
     if (power_on ? status !== 32'h0 : (status & ~STATUS_RUNNING) !== 32'h0)
@@ -937,6 +981,147 @@ module dme_tb;
       expect_status(STATUS_PENDING, 1'b0, "commit pending after the APB reset");
     end else reg_write(REG_IRQ_ENABLE, irq_enable);
     hold_cw = 1'b0;
+  endtask
+
+  // Frames of the resets run that follow a short reset
+  function automatic bit after_core_pulse(input int f);
+    return test_name == "resets" && f >= PULSE_FIRST && new_segment(f);
+  endfunction
+
+  function automatic bit after_commit_pulse(input int f);
+    return test_name == "resets" && f > PULSE_FIRST && f < MID_FRAME && !new_segment(f);
+  endfunction
+
+  task automatic wait_started_within(input int f, input string what, input bit last_try = 1'b1);
+    longint from;
+    from = cycle;
+    phase = $sformatf("waiting for frame %0d to start %s", f, what);
+    while (!started[f] && cycle - from < START_LIMIT) @(posedge clk);
+    if (!started[f] && last_try)
+      abort_run($sformatf("frame %0d has not started %0d clk cycles %s", f, START_LIMIT, what));
+  endtask
+
+  // rst_n low for the given number of clk edges, from now
+  task automatic core_reset_pulse(input int edges);
+    rst_n = 1'b0;
+    core_pulses++;
+    repeat (edges) @(posedge clk);
+    #(0.4 * period_ns);
+    rst_n = 1'b1;
+  endtask
+
+  // Core resets of one length while the core idles, at delays that step one clk period at
+  // a time through a transfer period, each followed by a write and a read. The registers
+  // hold enable clear, so the core stays idle.
+  task automatic idle_core_sweep(input int edges);
+    string what;
+    for (int j = 0; j < SWEEP_STEPS; j++) begin
+      repeat (20) @(posedge apb_pclk);
+      #(j * period_ns);
+      core_reset_pulse(edges);
+      what = $sformatf("after a core reset of %0d edges, step %0d of the idle sweep", edges, j);
+      phase = $sformatf("register access %s", what);
+      reg_write(REG_STEP, 32'h40 + j);
+      reg_expect(REG_STEP, 32'h40 + j, what);
+    end
+    $display("%0d core resets of %0d edges while idle done at %0.1f ns", SWEEP_STEPS, edges, $realtime);
+  endtask
+
+  // Frame f's values with enable clear, so that the core idles after frame f
+  task automatic commit_idle(input int f);
+    reg_write(REG_CTRL, frame_value[f][0] & ~32'h1);
+    reg_write(REG_COMMIT, 32'h1);
+    commits++;
+  endtask
+
+  // Short core reset before frame f, the first of its segment. Software has written frame
+  // f's values without a commit, so the core must fetch them in its initial transfer and
+  // start the frame by itself.
+  task automatic core_pulse(input int f, input int edges, input int cycles, input int tenths);
+    string what;
+    what = $sformatf("after a core reset of %0d edges", edges);
+    for (int g = f; g < frames && (g == f || !new_segment(g)); g++) seg_open[g] = 1'b1;
+    repeat (cycles) @(posedge apb_pclk);
+    #(0.1 * tenths);
+    if (started[f]) fail($sformatf("frame %0d took a beat before the core reset that starts it", f));
+    $display("core reset of %0d clk edges before frame %0d at %0.1f ns", edges, f, $realtime);
+    core_reset_pulse(edges);
+
+    // The sources leave an abandoned frame only once the internal reset has begun, so
+    // that the old frame cannot take the new frame's first beats. The core starts no
+    // frame for 64 cycles after the reset.
+    repeat (6) @(posedge clk);
+    seg_base = f;
+    jump_frame = f;
+
+    phase = $sformatf("register access %s", what);
+    reg_write(REG_IRQ_ENABLE, irq_enable);
+    reg_expect(REG_IRQ_ENABLE, irq_enable, what);
+
+    // A core that missed its initial transfer still takes a commit, so the run goes on.
+    wait_started_within(f, what, 1'b0);
+    if (!started[f]) begin
+      fail($sformatf("frame %0d has not started %0d clk cycles %s, so the core has not fetched its values",
+                     f, START_LIMIT, what));
+      reg_write(REG_COMMIT, 32'h1);
+      wait_started_within(f, {what, " and a commit"});
+    end
+  endtask
+
+  // Short APB reset right after the COMMIT of frame f's values, while the core idles on
+  // frame f-1's values with enable clear. The reset may come before, under or after the
+  // answer that carries the new values. The core must then hold either all old values and
+  // stay idle, or all new values and start frame f, whose outputs would show a mix.
+  task automatic commit_pulse(input int f, input int k);
+    logic [31:0] data;
+    int          waits;
+    int          edges;
+    bit          bypass;
+    real         delay;
+    string       what;
+    edges = 1 + k % 2;
+    bypass = (k / 2) % 2;
+    delay = 0.1 + 2.5 * k;
+    what = $sformatf("after an APB reset of %0d edges %0.1f ns after COMMIT with test_mode %0d",
+                     edges, delay, bypass);
+    phase = $sformatf("APB reset before frame %0d", f);
+    test_mode = bypass;
+    program_frame(f, 1'b1);
+    #(delay);
+    apb_presetn = 1'b0;
+    apb_resets++;
+    repeat (edges) @(posedge apb_pclk);
+    #3.3;
+    apb_presetn = 1'b1;
+
+    // Under a live answer the registers keep their values for a few cycles, and no access
+    // may complete until they have taken their reset values. Through the synchronizer a
+    // one-edge pulse may start the internal reset only at the third edge, so that read
+    // begins a cycle later and may complete with no wait state.
+    if (edges == 1 && !bypass) begin
+      @(posedge apb_pclk);
+      #1.0;
+    end
+    counted_read(REG_STEP, data, waits);
+    if (data !== reg_reset(REG_STEP) || waits >= 10 || (edges == 2 && !bypass && waits == 0))
+      fail($sformatf("first read %s: %0d wait states, STEP %h, expected %s and %h", what, waits, data,
+                     edges == 2 && !bypass ? "1 to 9" : "0 to 9", reg_reset(REG_STEP)));
+    repeat (6) @(posedge apb_pclk);
+    test_mode = 1'b0;
+    check_reset_values(1'b0, 1'b0, what, 1'b1);
+
+    // old or new values in the core
+    if (started[f]) begin
+      new_values_kept++;
+      $display("frame %0d started on the committed values %s", f, what);
+      program_frame(f, 1'b0);
+    end else begin
+      $display("frame %0d waits with the old values in the core %s", f, what);
+      program_frame(f, 1'b1);
+    end
+    verify_program(f, what);
+    reg_write(REG_IRQ_STATUS, 32'h3);
+    wait_started_within(f, what);
   endtask
 
   // End of frame f: IRQ_STATUS.frame, then FRAME_COUNT, PAN and ERROR as the case gives them
@@ -1103,6 +1288,12 @@ module dme_tb;
     repeat (2) @(posedge apb_pclk);
     #3.3;
     apb_presetn = 1'b1;
+    counted_read(addr, data, waits);
+  endtask
+
+  // Read whose setup phase is the next pclk edge; returns the wait states of its access
+  // phase, at most 10
+  task automatic counted_read(input logic [11:0] addr, output logic [31:0] data, output int waits);
     apb_psel = 1'b1;
     apb_pwrite = 1'b0;
     apb_paddr = addr;
@@ -1127,6 +1318,7 @@ module dme_tb;
   task automatic check_apb_reset_pulses();
     logic [31:0] data;
     int          waits;
+    string       what;
     phase = "APB reset pulses";
 
     // Through the synchronizer the internal reset outlasts the port by two or three
@@ -1150,6 +1342,31 @@ module dme_tb;
     // that its own copy of the pulse cannot show.
     repeat (6) @(posedge apb_pclk);
     test_mode = 1'b0;
+
+    // One-edge pulses in each mode, at six consecutive pclk cycles after a write, so that
+    // they meet the idle transfers in every step of the handshake
+    for (int mode = 0; mode < 2; mode++)
+      for (int p = 0; p < 6; p++) begin
+        reg_write(REG_STEP, 32'h33);
+        reg_write(REG_DEPTH, 32'h1234_0567);
+        test_mode = mode;
+        repeat (p) @(posedge apb_pclk);
+        #(0.9 + 1.6 * p);
+        apb_presetn = 1'b0;
+        apb_resets++;
+        @(posedge apb_pclk);
+        #3.3;
+        apb_presetn = 1'b1;
+        repeat (6) @(posedge apb_pclk);
+        test_mode = 1'b0;
+        what = $sformatf("one-edge APB reset %0d cycles after a write, test_mode %0d", p, mode);
+        phase = $sformatf("register access after a %s", what);
+        check_reset_values(1'b0, 1'b0, what);
+        reg_write(REG_STEP, 32'h5A);
+        reg_write(REG_PAN_SET, 32'h0000_0305);
+        reg_expect(REG_STEP, 32'h5A, what);
+        reg_expect(REG_PAN_SET, 32'h0000_0305, what);
+      end
     $display("APB reset pulses done at %0.1f ns", $realtime);
   endtask
 
@@ -1240,6 +1457,7 @@ module dme_tb;
     bit          uncommitted_done;
     bit          pending_done;
     logic [31:0] data;
+    int          k;
     uncommitted_done = 1'b0;
     pending_done = 1'b0;
     for (int f = 0; f < frames; f++) begin
@@ -1251,8 +1469,14 @@ module dme_tb;
         program_frame(0, 1'b1);
       end else if (new_segment(f) && seg_base < f) begin
         wait_outputs(f);
-        core_reset(f);
-      end
+        if (after_core_pulse(f)) begin
+          k = (f - PULSE_FIRST) / 2;
+          phase = $sformatf("programming frame %0d before a core reset", f);
+          if (k % 3 == 0 && k < PULSE_SEGMENTS) idle_core_sweep(CORE_PULSE_EDGES[k]);
+          program_frame(f, 1'b0);
+          core_pulse(f, CORE_PULSE_EDGES[k], CORE_PULSE_CYCLES[k], CORE_PULSE_TENTHS[k]);
+        end else core_reset(f);
+      end else if (after_commit_pulse(f)) commit_pulse(f, (f - PULSE_FIRST) / 2);
 
       // frame started
       wait_started(f);
@@ -1260,14 +1484,18 @@ module dme_tb;
       if (f == 0 || new_segment(f)) begin
         reg_expect(REG_FRAME_COUNT, 32'h0, $sformatf("start of segment at frame %0d", f));
         reg_expect(REG_PAN, 32'h0, $sformatf("start of segment at frame %0d", f));
+        if (f > 0) reg_expect(REG_IRQ_STATUS, 32'h0, $sformatf("start of segment at frame %0d", f));
         reg_write(REG_IRQ_STATUS, 32'h3);
       end
-      expect_status(STATUS_RUNNING, f > 0 && !new_segment(f), $sformatf("start of frame %0d", f));
+      expect_status(STATUS_RUNNING, f > 0 && !new_segment(f) && !after_commit_pulse(f),
+                    $sformatf("start of frame %0d", f));
 
       // Values of the next frame. Each stream holds back all but the first beat of this
       // frame until gate[f] opens, so that a short frame cannot end before the commit has
       // been written and the previous frame's registers have been read.
-      if (f + 1 < frames && !new_segment(f + 1)) begin
+      if (test_name == "resets" && f >= PULSE_FIRST - 1 && f < MID_FRAME) commit_idle(f);
+      else if (test_name == "resets" && f == MID_FRAME) program_frame(f + 1, 1'b0);
+      else if (f + 1 < frames && !new_segment(f + 1)) begin
         if (has_commit(f + 1)) begin
           program_frame(f + 1, 1'b1);
           reg_expect(REG_COMMIT, 32'h1, $sformatf("commit for frame %0d", f + 1));
@@ -1297,6 +1525,12 @@ module dme_tb;
           while (out_frame[0] == f && out_beat[0] < beats[NR][f] / 2) @(posedge clk);
           if (out_frame[0] != f) fail($sformatf("frame %0d ended before the core reset", f));
           core_reset(f + 1, 1'b1, f == 4);
+          abandoned = 1'b1;
+        end else if (f == MID_FRAME) begin
+          phase = $sformatf("waiting for the middle of frame %0d", f);
+          while (out_frame[0] == f && out_beat[0] < beats[NR][f] / 2) @(posedge clk);
+          if (out_frame[0] != f) fail($sformatf("frame %0d ended before the core reset", f));
+          core_pulse(f + 1, MID_EDGES, 0, 0);
           abandoned = 1'b1;
         end
       end
@@ -1343,6 +1577,9 @@ module dme_tb;
 
     $display("%0d frames, %0d input beats, %0d cycles, %0d APB resets, %0d commits",
              frames, in_beats, cycle, apb_resets, commits);
+    if (test_name == "resets")
+      $display("%0d short core resets; after %0d of %0d short APB resets the core had taken the committed values",
+               core_pulses, new_values_kept, PULSE_SEGMENTS);
     if (errors != 0) $display("BENCH FAIL (%0d errors)", errors);
     else $display("BENCH PASS");
     $finish;
@@ -1383,6 +1620,7 @@ module dme_tb;
   endtask
 
   task automatic configure_frames();
+    bit shape_ok;
     for (int f = 0; f < frames; f++) begin
       seg_open[f] = 1'b0;
       gate[f] = 1'b0;
@@ -1397,10 +1635,16 @@ module dme_tb;
         gate[f] = !(f + 1 < frames && !new_segment(f + 1) && has_commit(f + 1));
 
     // frames that the reset and register sequences rely on
-    if (test_name == "resets" &&
-        !(frames >= 6 && !new_segment(1) && !new_segment(2) && new_segment(3) && !new_segment(4) &&
-          new_segment(5)))
-      abort_run("the resets case needs segments of three, two and one or more frames");
+    if (test_name == "resets") begin
+      shape_ok = frames == MID_FRAME + 2 && !new_segment(1) && !new_segment(2) && new_segment(3) &&
+                 !new_segment(4) && new_segment(5) && new_segment(MID_FRAME) &&
+                 new_segment(MID_FRAME + 1) && beats[NR][MID_FRAME] >= 4;
+      for (int f = PULSE_FIRST; f < MID_FRAME; f += 2)
+        shape_ok &= new_segment(f) && !new_segment(f + 1);
+      if (!shape_ok)
+        abort_run($sformatf("the resets case needs segments of three, two and one frames, %0d of two and two of one",
+                            PULSE_SEGMENTS));
+    end
 
     // The fill_hold run needs more than 32 strips a line, a second row and the same frame
     // size twice. Frame 0's fill is held back by the windows, frame 1's from the start.
