@@ -41,7 +41,7 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 22,542 with taps and macros, 53.7%
      - `trial_placement`_
    * - P2
-     - P2_COMMIT
+     - 8951bfa
      - placement
      - +19.9
      - 0
@@ -51,4 +51,36 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 22,542 with taps and macros, 53.7%
      - `trial_placement`_
 
+   * - C1
+     - a058411
+     - clock tree
+     - +34.0
+     - 0
+     - +5.9 (FF)
+     - 
+     - 
+     - 
+     - `route`_
+   * - G1
+     - a058411
+     - global route
+     - +12.5
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 
+     - 
+     - `route`_
+   * - R1
+     - a058411
+     - detailed route, fill, GDS
+     - +21.7 (extracted)
+     - 0
+     - +4.0 (FF)
+     - 0
+     - 0
+     - 
+     - `route`_
+
 .. _trial_placement: trial_placement.rst
+.. _route: route.rst

@@ -73,3 +73,18 @@ reason = "register values that the APB side holds while its answer is high (writ
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned, so the byte offset within a word is ignored"
+
+# The outline that RTL freeze fixed (commit 1c94a44): die 176.85 x 247.59 um, 1.4 times as tall as wide.
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.39
+max = 1.41
+
+[[goal]]
+figure = "die_width_um"
+max = 176.9
+
+[[goal]]
+figure = "die_height_um"
+max = 247.6
