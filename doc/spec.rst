@@ -475,3 +475,17 @@ the signed-off base database, replaces each banned instance, legalizes
 with all other cells fixed, reroutes incrementally and repairs timing.
 The base flow's placement report counts the banned cells from the first
 run on.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 1507dd4. The first whole sign-off run called
+for one more RTL change, which that commit holds: a short core reset
+could let the APB side take the reset status as an ordinary transfer and
+raise the frame interrupt. Any later RTL change needs a reason from a
+report, a review or a failing test.
+
+The frozen RTL fixes the floorplan: a die of 176.85 x 247.59 um (1.400
+times as tall as wide) and a core of 172.53 x 243.27 um, 52.99% utilized
+at the floorplan by the scan netlist's cells, the taps and the macros.
+The sign-off configuration holds the die to that outline.

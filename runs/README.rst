@@ -82,5 +82,57 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 
      - `route`_
 
+   * - F1
+     - a058411
+     - whole sign-off: FAIL (11 checks)
+     - +22.5
+     - 
+     - +5.8
+     - 
+     - 0
+     - 
+     - `signoff`_
+   * - C2
+     - 1dbbcbb
+     - clock tree
+     - +44.9
+     - 0
+     - +6.3 (FF)
+     - 
+     - 
+     - 
+     - `route`_
+   * - G2
+     - 1dbbcbb
+     - global route
+     - +44.1
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 
+     - 
+     - `route`_
+   * - R2
+     - 1dbbcbb
+     - detailed route, fill, GDS
+     - +46.2 (extracted)
+     - 0
+     - +4.4 (FF)
+     - 0
+     - 0
+     - 
+     - `route`_
+   * - F2
+     - 1dbbcbb
+     - whole sign-off: PASS
+     - +53.8 (extracted)
+     - 0
+     - +4.8 (FF)
+     - 
+     - 0
+     - 8,067 (54.8% with taps and macros)
+     - `signoff`_
+
 .. _trial_placement: trial_placement.rst
+.. _signoff: signoff.rst
 .. _route: route.rst

@@ -95,3 +95,27 @@ layout of run R1 all five checks passed (setup slack 22.5 ps, hold slack
 
 The SRAMs are empty cells in the GDS, because the kit has no layout for
 fakeram. The sign-off command treats them as black boxes.
+
+Final layout (runs C2, G2 and R2)
+---------------------------------
+
+After run F1 the SRAM chains' nets were renamed and the RTL took its
+last change (commit 1507dd4), and ``make gds`` rebuilt the layout from
+synthesis (commit 1dbbcbb). The floorplan came out the same to the
+nanometre: a core of 172.53 x 243.27 um at 52.99%.
+
+============================================= ============ ============
+run                                           SS           FF
+============================================= ============ ============
+C2 setup / hold WNS after the tree (ps)       +44.9 / +9.9 +202.0 / +6.3
+G2 hold WNS before repair (ps)                -14.9        -17.0
+G2 setup / hold WNS after repair (ps)         +44.1 / +35.7 +192.2 / +16.0
+R2 setup / hold WNS, extracted (ps)           +46.2 / +19.4 +194.7 / +4.4
+R2 clk mean latency / skew (ps)               253.4 / 20.9 157.7 / 14.9
+R2 SRAM clock ahead of the clk mean (ps)      104.3-128.1  57.0-71.2
+============================================= ============ ============
+
+The tree took 1,497 hold buffers, none on an SRAM input. Global routing
+ended with no overflow (15.1% usage), and detailed routing with no
+violation. The shift mode meets setup by over 500 ps at SS and holds the
+same hold slack as the func mode.
