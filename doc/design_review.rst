@@ -11,9 +11,16 @@ row group touches each bank once, every fill beat two), the band of 32
 lines, the stream rates, the record SRAM roles and write order, the field
 widths, the macro area and core size, and the pin counts per edge.
 
+After the first sign-off a second reading of the plan against the
+requirements, again with no run, gave six more cases (R16 to R21). All
+six held for the plan. R16 was already handled by the specification,
+whose register transfer answers every request. The other five changed
+the specification, the model and the RTL, which moved the RTL freeze.
+
 Each row names the testbench run (``+test=NAME``) or the flow run that
-covers it. The runs are listed in ``design.json``; the flow reports are
-under ``runs/``.
+covers it, and the case where a run goes through several
+(``+cases=``). The runs are listed in ``design.json``; the flow reports
+are under ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +53,7 @@ under ``runs/``.
      - A predictor clamped to +48 plus offset +4 tests vx = 52, so a 50
        pixel pan wins outside the 97-bin histogram and the pan falls to 0.
      - Predictor x clamped to +-(48 - R) with R = (N_OFFSETS - 1) / 2.
-     - ``pan_limit``: pans of +48 and +52 pixels; every vector within
+     - ``vertical`` run, case ``pan_limit``: pans of +48 and +52 pixels; every vector within
        +-48 and the measured pan saturated at 48, as in the model.
    * - R4
      - high
@@ -56,7 +63,7 @@ under ``runs/``.
      - Vertical clamp to +-12 only, with band lines padded by the DMA;
        the realignment replicates columns 0 and 4W-1; strips clipped to
        the frame.
-     - ``still_full``: a still picture at the full width of 960 blocks;
+     - ``row_end`` run, case ``still_full``: a still picture at the full width of 960 blocks;
        every vector zero and every depth equal to the model's.
    * - R5
      - high
@@ -64,7 +71,7 @@ under ``runs/``.
        was never written, and the X spreads into addresses and valids.
      - Neighbours outside the grid are replaced by the zero vector;
        minimum width 8 blocks; throughput measured at 48 blocks or more.
-     - ``narrow`` (8-block and one-row frames); the testbench's
+     - ``letterbox`` run, case ``narrow`` (8-block and one-row frames); the testbench's
        assertion that no output is unknown after reset, run four-state.
    * - R6
      - high
@@ -147,3 +154,65 @@ under ``runs/``.
        since the next row's strips land on positions still in use.
      - Stated in the specification; no hardware change.
      - ``workload`` runs a frame 48 blocks wide.
+   * - R16
+     - high
+     - The plan answers a frame request only after a commit, so a core
+       that waits hangs when none comes, and a 5-cycle core reset (5.6 ns
+       of request low) can be missed by the 10 ns pclk, leaving the core
+       without its post-reset values.
+     - Already in the specification: every request is answered, with the
+       values only after a commit or after a core reset, and the core
+       keeps its request low for 64 cycles after a reset.
+     - ``resets`` (core resets of 1, 2, 5 and 12 edges with no commit
+       pending, swept across the transfer) and ``workload`` (frames with
+       no commit).
+   * - R17
+     - high
+     - A core reset after the fill has taken its ``sof`` beat of frame n
+       and before the scaler has loses only the fill's, so the fill
+       resumes at n+1 and ``cw`` at n, and from then on every picture is
+       compared with itself.
+     - A 4-bit frame number with each ``sof`` beat. Each stream holds its
+       ``sof`` beat, and the streams that are behind discard whole
+       frames until the numbers match (``frame_skip`` in ``ERROR``).
+       Outputs carry the frame number.
+     - ``realign``: a core reset with each of wf and cw one ``sof`` beat
+       ahead; the next frame equals the model's.
+   * - R18
+     - medium
+     - A DMA averaging one beat every three cycles in bursts of 100 with
+       a 200-cycle fetch after each keeps no lead, because the search
+       takes fill beats no faster than it uses them, and a 4K frame then
+       takes 17 to 20 cycles per block.
+     - No hardware change. The interface states the fill pace as a bound
+       on idle fill cycles and pauses instead of an average rate.
+     - ``bursty``: that DMA and a prefetching one; the bound checked on
+       every frame.
+   * - R19
+     - high
+     - A frame with ``prior_valid`` clear takes no ``pr`` beats, so the
+       records sent for it are used by the next frame, and every later
+       frame blends depth one frame late.
+     - A frame without prior records drains ``pr`` frames numbered up to
+       its own and holds a newer ``sof`` beat for the next frame.
+     - ``scene_cut``: a cut frame with the fabric sending, and a stale
+       record set ahead of the right one.
+   * - R20
+     - high
+     - A transfer carries the live register file, so a second update
+       written in part before the frame start, or before a core reset,
+       reaches the core with half of its fields.
+     - ``COMMIT`` copies the frame registers into a committed set, and
+       every transfer carries only that set.
+     - ``registers``: a commit, then a partial write before the frame
+       start and before a core reset.
+   * - R21
+     - medium
+     - The update +1, -1, +2, -2 never tests the above-right vector as it
+       is, so at the leading edge of a moving object, where the other
+       predictors still see the background, the object's vector is
+       tested only off by one or two lines.
+     - The update runs through 0, +1, 0, -1, 0, +2, 0, -2 from entry
+       (c + r + n) mod 8, so every other block tests the vector as it is.
+     - ``vertical`` run, case ``leading_edge``, against the model, and the model's unit tests of
+       the sequence and of a leading edge (``model/test_model.py``).

@@ -45,6 +45,10 @@ Ports
      - in
      - 256
      - 32 pixels of one line, pixel i in bits 8i+7..8i
+   * - ``wf_frame``
+     - in
+     - 4
+     - frame number, read with the ``wf_sof`` beat
    * - ``cw_valid``, ``cw_ready``
      - in, out
      - 1, 1
@@ -57,6 +61,10 @@ Ports
      - in
      - 128
      - two window rows of 8 pixels
+   * - ``cw_frame``
+     - in
+     - 4
+     - frame number, read with the ``cw_sof`` beat
    * - ``pr_valid``, ``pr_ready``
      - in, out
      - 1, 1
@@ -69,6 +77,10 @@ Ports
      - in
      - 64
      - two records, the even block in bits 31..0
+   * - ``pr_frame``
+     - in
+     - 4
+     - frame number, read with the ``pr_sof`` beat
    * - ``nr_valid``, ``nr_ready``
      - out, in
      - 1, 1
@@ -81,6 +93,10 @@ Ports
      - out
      - 64
      - two records, the even block in bits 31..0
+   * - ``nr_frame``
+     - out
+     - 4
+     - frame number of the beat
    * - ``dp_valid``, ``dp_ready``
      - out, in
      - 1, 1
@@ -93,6 +109,10 @@ Ports
      - out
      - 32
      - four depths, the first block in bits 7..0
+   * - ``dp_frame``
+     - out
+     - 4
+     - frame number of the beat
    * - ``apb_pclk``
      - in
      - 1
@@ -197,23 +217,88 @@ The core runs one frame at a time. Between frames it exchanges values
 with the APB side (see `Register transfer`_); if the ``CTRL.enable``
 value that it then holds is 1, the frame starts.
 
+Frame numbers
+~~~~~~~~~~~~~
+
+Every source numbers its frames modulo 16 from the one frame counter of
+the system and gives the number on ``*_frame`` with the frame's ``sof``
+beat. The number is that of the frame that uses the beats: frame n's
+fill carries picture n-1 but is numbered n, and the prior records that
+frame n uses are the records that ``nr`` gave out numbered n-1, sent
+again numbered n. The core reads ``*_frame`` only on a ``sof`` beat. It
+gives the number of the frame that made an output beat on ``nr_frame``
+and ``dp_frame`` with every beat.
+
+A number t is behind a number n when (n - t) mod 16 is 1 to 8, and ahead
+of n when (t - n) mod 16 is 1 to 7.
+
+Start of a frame
+~~~~~~~~~~~~~~~~
+
 At the start of a frame each input stream that the frame uses hunts for
 its start of frame: beats without ``sof`` are taken and dropped (the
 ``*_sof_missing`` error bit is set), and the first beat with ``sof`` is
-the frame's first beat. After that the stream takes exactly the frame's
-number of beats, and a later beat of the same frame with ``sof`` set is
-used as an ordinary beat and sets the ``*_sof_extra`` error bit. Once a
-stream has taken its last beat of the frame, its ready stays low until
-the next frame starts. Between frames, and while the core is in reset,
-every input ready is low.
+held. The stream's ready falls after that beat, so that at most the next
+beat moves too and waits behind it in the skid buffer. Once every stream that the frame uses
+holds a ``sof`` beat, the core compares their numbers with the number of
+the ``cw`` beat:
 
-``pr`` is used only when the frame uses prior records: ``CTRL.prior_valid``
-is 1 in the frame's values and the core has completed at least one frame
-since its reset. A frame that does not use prior records neither waits
-for nor takes ``pr`` beats (``pr_ready`` stays low), takes every below
-predictor as the zero vector and blends no previous depth (alpha is taken
-as 0). So the first frame after a core reset runs with no ``pr`` traffic,
-and the memory fabric starts sending prior records with the second frame.
+- If all are equal, the frame starts with that number and every stream
+  goes on from its held beat.
+- Otherwise ``cw`` discards its frame if any other stream is ahead of it,
+  and each other stream whose number is behind that of ``cw`` discards
+  its frame. The streams that discard a frame take and drop its beats up
+  to the next ``sof`` beat, without setting ``*_sof_missing``, and hold
+  that beat. The ``frame_skip`` error bit is set, and the numbers are
+  compared again once every stream holds a ``sof`` beat.
+
+In normal operation all numbers are equal and no frame is discarded. The
+comparison keeps the streams in step after anything that loses the start
+of a frame on one stream and not on another. For example, a core reset
+may come after the fill has delivered its ``sof`` beat of frame n and
+before the scaler has delivered its own. The fill's held beat is lost,
+so the fill next holds frame n+1 while ``cw`` holds frame n, and ``cw``
+then discards frame n. Without the numbers the current windows would be
+searched against a fill one frame later from then on, and every picture
+would be compared with itself.
+
+After a stream has started, it takes exactly the frame's number of beats,
+and a later beat of the same frame with ``sof`` set is used as an
+ordinary beat and sets the ``*_sof_extra`` error bit. Once a stream has
+taken its last beat of the frame, its ready stays low until the next
+frame starts. Between frames, and while the core is in reset, every input
+ready is low.
+
+Prior records
+~~~~~~~~~~~~~
+
+A frame uses prior records when ``CTRL.prior_valid`` is 1 in its values
+and the core has completed at least one frame since its reset. Such a
+frame takes part in the comparison with ``pr`` and uses the ``pr`` frame
+of its own number.
+
+A frame that does not use prior records neither waits for ``pr`` nor
+uses it. It takes every below predictor as the zero vector and blends no
+previous depth (alpha is taken as 0). From its start, once its number is
+known, it takes and drops ``pr`` beats: beats up to the first ``sof``
+beat, and then every ``pr`` frame whose number equals its own or is
+behind it. The first ``sof`` beat that is ahead of its number is held
+for the next frame. No error bit is set for these beats. If the frame
+ends after it has begun to drop a ``pr`` frame (after that frame's
+``sof`` beat), the next frame drops the rest of that ``pr`` frame up to
+the next ``sof`` beat without setting ``pr_sof_missing``. Beats that
+come before any ``sof`` beat set it as usual in a frame that uses prior
+records.
+
+So the memory fabric sends the records of every frame, numbered for the
+frame after it, and need not know which frames use them. When software
+clears ``prior_valid`` for frame n at a scene cut, frame n drops the
+records of frame n-1, and frame n+1 uses those of frame n. After a core
+reset the fabric may send records for the first frame or not, since that
+frame drops whatever arrives for it.
+
+Outputs
+~~~~~~~
 
 Output beats of a frame leave in block order. ``dp_sof`` and ``nr_sof``
 are set on the frame's first beat of each stream. Outputs of one frame
@@ -232,18 +317,52 @@ cycle in which it is seen.
 
 With every source always valid and every sink always ready, a frame at
 least 48 blocks wide is searched at one block every 12 cycles in the
-steady state, 74.25 M blocks/s. The fill is taken in cycles 2, 5, 8 and
-11 of each 12-cycle block and in every cycle in which no block is being
-searched, so a DMA that delivers one beat every three cycles on average
-is never turned away for long and keeps the search at one block per 12
-cycles. At a frame's start the search waits until the fill has delivered
-the strips that its first block needs (strips 0 and 1, 64 beats). The
-fill stops when a strip would overwrite one that the search still needs
-(see the specification's window cache). Frames narrower than 48 blocks
-are searched correctly but more slowly. ``cw`` needs four beats per
-block, and ``pr`` one beat per two blocks. The search of row r needs the
-prior records of row r+1 before its first block, so ``pr`` runs about one
-row ahead.
+steady state, 74.25 M blocks/s. At a frame's start the search waits until
+the fill has delivered the strips that its first block needs (strips 0
+and 1, 64 beats). The fill stops when a strip would overwrite one that
+the search still needs (see the specification's window cache). Frames
+narrower than 48 blocks are searched correctly but more slowly. ``cw``
+needs four beats per block, and ``pr`` one beat per two blocks. The
+search of row r needs the prior records of row r+1 before its first
+block, so ``pr`` runs about one row ahead.
+
+Fill pace
+~~~~~~~~~
+
+The fill is taken in cycles 2, 5, 8 and 11 of each 12-cycle block and in
+every cycle in which no block is being searched. A block uses four fill
+beats on average and has four fill slots, so the fill gains on the
+search only while the search waits. A DMA that offers its beats in
+bursts therefore slows the search even when it averages one beat every
+three cycles, because the search cannot take a burst faster than it
+consumes it. What counts is how long the DMA leaves the core without a
+beat.
+
+An idle fill cycle is a cycle of the frame in which ``wf_ready`` is high
+and ``wf_valid`` has been low in that cycle and in the two before it (as
+seen at the rising edges that end them), so that the skid buffer can
+hold no beat. A pause is a run of idle fill
+cycles. With the other streams keeping up and ``dp_ready`` always high,
+a frame's depth beats leave at least as fast as this:
+
+.. math::
+
+   t_{last} - t_{first} \le 48 (D - 1) + idle + 2 \cdot pauses
+
+where t is the cycle in which a ``dp`` beat moves, D is the frame's
+number of ``dp`` beats (four blocks each), and idle and pauses are
+counted from the frame's first ``wf`` beat to its last ``dp`` beat. So
+each idle fill cycle costs the frame at most one cycle, and each pause
+two more. At 4K the added cycles must stay within the frame's 1.2 M spare
+cycles, less what the other streams and the register transfer take. A
+DMA that sends 100 beats back to back and only then spends 200 cycles
+fetching the next 100 makes about 20,700 pauses and 4.1 M idle fill
+cycles in a 4K frame, so the bound allows it about 20 cycles per block,
+and it misses 120 Hz. In the testbench's ``bursty`` run such a DMA took
+17.2 to 17.4 cycles per block on frames 48 blocks wide. The same DMA
+fetching each burst while it sends the one before took 12.1, with about
+30 short pauses a frame in which the core had taken a whole burst while
+the search waited.
 
 Flow-control cases
 ------------------
@@ -270,22 +389,26 @@ before the first reset of each domain has been released.
 
 Core reset (``rst_n`` low)
   Every core register returns to its reset value. The frame in progress
-  is abandoned, and its remaining beats on every stream are neither taken
-  nor sent: every input ready and every output valid is low from the
-  internal reset on. The APB registers keep their values, and
-  ``STATUS.core_reset`` reads 1. When the reset ends, the core keeps its
-  request low for 64 clk cycles (about 72 ns) and until the APB side has
-  dropped any answer to a request from before the reset. It then fetches
-  the current register values from the APB side without waiting for a
-  commit, starts the frame count at 0 and uses pan (0, 0) for its first
-  frame unless the pan is forced. A beat offered in the first cycle after
-  the reset ends waits until the core has started a frame.
+  is abandoned: every input ready and every output valid is low from the
+  internal reset on, and beats held in the skid buffers are lost. The
+  sources may go on with the abandoned frame or start the next one, since
+  the first frame after the reset drops the rest of a frame while it
+  hunts and lines the streams up by their frame numbers. The APB
+  registers keep their values, and ``STATUS.core_reset`` reads 1. When
+  the reset ends, the core keeps its request low for 64 clk cycles
+  (about 72 ns) and until the APB side has dropped any answer to a
+  request from before the reset. It then fetches the committed values
+  from the APB side without waiting for a new commit, starts the frame
+  count at 0 and uses pan (0, 0) for its first frame unless the pan is
+  forced. A beat offered in the first cycle after the reset ends waits
+  until the core has started a frame.
 
 APB reset (``apb_presetn`` low)
   Every APB register returns to its reset value, ``apb_pready`` is low,
   so no transfer completes, and ``apb_irq`` is low. If the reset comes
   while the APB side is answering a register transfer that carries the
-  registers, the registers and ``COMMIT`` keep their values until that
+  committed values, the registers, the committed values and ``COMMIT``
+  keep their values until that
   answer has dropped, at most four ``apb_pclk`` cycles after the internal
   reset starts, and then take their reset values. The core is not
   disturbed: it finishes the frame it is on with the values it took at
@@ -304,8 +427,15 @@ Registers
 
 Registers are 32 bits wide at word addresses. Bits not listed read 0 and
 ignore writes. Reads and writes complete in the access phase with no wait
-state, except that a write waits while a register transfer is in
-progress, so that the core never takes half-written values.
+state, except that a write to ``COMMIT``, of either value, waits while a
+register transfer is in progress.
+
+The frame registers (``CTRL`` to ``PAN_SET`` except ``COMMIT``) are held
+twice. Software writes and reads the written set. Writing 1 to ``COMMIT``
+copies the whole written set into the committed set, and a transfer
+carries only the committed set, so the core never takes values that
+software has written but not committed. An APB reset gives both sets
+their reset values.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +457,9 @@ progress, so that the core never takes half-written values.
    * - 0x008
      - ``COMMIT``
      - RW
-     - 0 ``commit`` (0): write 1 to hand the registers to the core at the
-       next frame start; reads 1 until the transfer takes them. Writing 0
-       has no effect.
+     - 0 ``commit`` (0): write 1 to copy the frame registers into the
+       committed set, which the core takes at the next frame start; reads
+       1 until a transfer takes them. Writing 0 has no effect.
    * - 0x00C
      - ``FRAME_SIZE``
      - RW
@@ -383,7 +513,8 @@ progress, so that the core never takes half-written values.
      - RW1C
      - sticky, reset 0: 0 ``cw_sof_missing``, 1 ``cw_sof_extra``, 2
        ``wf_sof_missing``, 3 ``wf_sof_extra``, 4 ``pr_sof_missing``, 5
-       ``pr_sof_extra``
+       ``pr_sof_extra``, 6 ``frame_skip``: a stream discarded a frame to
+       line the frame numbers up
    * - 0x038
      - ``IRQ_STATUS``
      - RW1C
@@ -406,10 +537,12 @@ core starts: after its own reset (an initial transfer) and at the end of
 every frame and whenever it is idle (a frame transfer). The core raises
 a request with its status (frame count, measured pan, error bits since
 the last transfer, enable). The APB side, once out of reset, takes the
-status and answers. An initial transfer always carries the registers; a
-frame transfer carries them only if ``COMMIT`` was written since the last
-transfer, and otherwise the core keeps its values. Every transfer that
-carries the registers clears ``COMMIT``, the initial one too. The core then drops
+status and answers. An initial transfer always carries the committed
+values; a frame transfer carries them only if ``COMMIT`` was written
+since the last transfer, and otherwise the core keeps its values. Every
+transfer that carries the committed values clears ``COMMIT``, the
+initial one too. After an APB reset and before the first ``COMMIT`` the
+committed values are the reset values. The core then drops
 the request and the APB side drops its answer. A core reset drops the
 request, and the core raises the next one only after 64 clk cycles and
 once the answer is low, so the APB side always sees the request fall
@@ -417,7 +550,8 @@ and an answer to an earlier request never completes the new one. An APB
 reset leaves the answer as it is, and the answer drops only after the
 request, as in any transfer. The values that an answer carries do not
 change while it is high, even under an APB reset. A frame never runs
-with a mix of old and new values.
+with a mix of old and new values, nor with values written after the last
+``COMMIT``.
 
 A transfer takes about two ``apb_pclk`` and two ``clk`` cycles each way,
 about 50 ns. While ``CTRL.enable`` is 0 the core repeats frame transfers
