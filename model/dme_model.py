@@ -7,7 +7,8 @@ N_OFFSETS = 9
 VX_LIMIT = 48
 VY_LIMIT = 12
 WINDOW = 8
-VERTICAL_UPDATE = (1, -1, 2, -2)
+# vertical update of the above-right predictor, entry (c + r + n) mod 8
+VERTICAL_UPDATE = (0, 1, 0, -1, 0, 2, 0, -2)
 
 # edge replication reaches 2 pixels of window overhang plus the vector range
 PAD_X = 2 + VX_LIMIT
@@ -83,7 +84,12 @@ def first_minimum(costs):
     return int(np.argmin(costs))
 
 
-def search_frame(cur, pre, cfg, below=None, pan=(0, 0), n_offsets=N_OFFSETS):
+def vertical_update(row, column, completed):
+    """Update of the above-right vy; completed counts the frames since the core's reset."""
+    return VERTICAL_UPDATE[(column + row + completed) % len(VERTICAL_UPDATE)]
+
+
+def search_frame(cur, pre, cfg, below=None, pan=(0, 0), n_offsets=N_OFFSETS, completed=0):
     """Vector and winning cost of every block, as (vx, vy, cost) arrays of H x W."""
     height, width = cfg["height"], cfg["width"]
     reach = (n_offsets - 1) // 2
@@ -112,7 +118,7 @@ def search_frame(cur, pre, cfg, below=None, pan=(0, 0), n_offsets=N_OFFSETS):
                 under = (below[0][r + 1, c], below[1][r + 1, c])
             left = (0, 0) if c == 0 else (vx[r, c - 1], vy[r, c - 1])
             px = np.clip([above[0], under[0], pan[0], left[0]], -bound, bound)
-            py = np.clip([above[1] + VERTICAL_UPDATE[c % 4], under[1], pan[1], left[1]],
+            py = np.clip([above[1] + vertical_update(r, c, completed), under[1], pan[1], left[1]],
                          -VY_LIMIT, VY_LIMIT)
 
             # SAD of every candidate
@@ -225,8 +231,9 @@ def wf_beats(pre, rng):
 
 # frame sequence
 
-def run_frame(regs, cur, pre, prior=None, measured=(0, 0), n_offsets=N_OFFSETS):
-    """Outputs of one frame; prior holds the previous frame's records when the frame uses them."""
+def run_frame(regs, cur, pre, prior=None, measured=(0, 0), n_offsets=N_OFFSETS, completed=0):
+    """Outputs of one frame; prior holds the previous frame's records when the frame uses them,
+    and completed counts the frames since the core's reset."""
     cfg = decode(regs)
     height, width = cfg["height"], cfg["width"]
     if not cfg["enable"]:
@@ -243,7 +250,7 @@ def run_frame(regs, cur, pre, prior=None, measured=(0, 0), n_offsets=N_OFFSETS):
         prior_depth, prior_x, prior_y = unpack_records(np.reshape(prior, (height, width)))
         below = (prior_x, prior_y)
 
-    vx, vy, cost = search_frame(cur, pre, cfg, below, pan, n_offsets)
+    vx, vy, cost = search_frame(cur, pre, cfg, below, pan, n_offsets, completed)
     depth = frame_depth(vx, vy, cfg, pan, prior_depth)
     records = pack_records(depth, cost, vx, vy)
     return {
@@ -282,10 +289,12 @@ def run_sequence(frames, n_offsets=N_OFFSETS):
                 raise ValueError(f"frame {index} uses prior records of a frame of another size")
             prior = previous["records"]
 
-        result = run_frame(frame["regs"], frame["cur"], frame["pre"], prior, measured, n_offsets)
+        result = run_frame(frame["regs"], frame["cur"], frame["pre"], prior, measured, n_offsets,
+                           count)
         count = (count + 1) & 0xFFFF
         result["uses_prior"] = uses_prior
-        result["pr"] = previous["nr"] if uses_prior else None
+        # the fabric sends the previous frame's records whether or not the frame uses them
+        result["pr"] = previous["nr"] if previous is not None else None
         result["pan_register"] = pan_word(result["measured"])
         result["frame_count"] = count
         results.append(result)

@@ -228,6 +228,7 @@ def case_resets():
                    registers(8, 2, pan_force=True, pan_set=(1, 4), active_x=(2, 7), active_y=(0, 1),
                              penalty=(9, 30, 3, 22), step=4, depth=(40, 4, 64, 200)))
     check_sensitive(last[0], [model.RESET_VALUES])
+    abandoned[0]["abandoned"] = True
     return frames + abandoned + last
 
 
@@ -243,6 +244,42 @@ def case_fill_hold():
     return segment(pictures, registers(320, 2))
 
 
+def case_leading_edge():
+    # An object moving left 12 pixels a frame over a still background, so the blocks at its
+    # leading edge see the background in their left, below and pan predictors
+    pictures = scene(48, 8, [(0, 0)] * 5, seed=121,
+                     objects=[{"x": 140, "y": 4, "w": 120, "h": 24, "step": (12, 0), "seed": 122}])
+    return segment(pictures, registers(48, 8))
+
+
+def case_scene_cut():
+    # frame 2 runs with prior_valid clear, so it drains the records that the fabric sends
+    steps = [(3, -1), (5, 0), (-2, 1), (4, 2), (1, -1), (-3, 0)]
+    pictures = scene(32, 4, steps, seed=131,
+                     objects=[{"x": 40, "y": 2, "w": 30, "h": 10, "step": (-4, 1), "seed": 132}])
+    common = {"depth": (24, 2, 160, 0)}
+    regs = [registers(32, 4, **common)] * 2 + [registers(32, 4, prior=False, **common)]
+    regs += [registers(32, 4, **common)] * 3
+    return segment(pictures, regs)
+
+
+def case_realign():
+    # frames 2 and 5 are abandoned by a core reset, and frames 3 and 6 start segments
+    pictures = scene(16, 4, [(2, -1), (3, 0), (-1, 1), (2, 2), (4, -2), (-2, 1), (1, 1), (3, -1)],
+                     seed=141)
+    frames = segment(pictures, registers(16, 4))
+    for f in (2, 5):
+        frames[f]["abandoned"] = True
+        frames[f + 1]["new_segment"] = True
+    return frames
+
+
+def case_bursty():
+    pictures = scene(48, 16, [(4, 1), (-3, 2), (5, -1)], seed=151,
+                     objects=[{"x": 60, "y": 10, "w": 50, "h": 30, "step": (-7, 1), "seed": 152}])
+    return segment(pictures, registers(48, 16))
+
+
 CASES = {
     "workload": case_workload,
     "stalls": case_stalls,
@@ -255,6 +292,10 @@ CASES = {
     "resets": case_resets,
     "sof_errors": case_sof_errors,
     "fill_hold": case_fill_hold,
+    "leading_edge": case_leading_edge,
+    "scene_cut": case_scene_cut,
+    "realign": case_realign,
+    "bursty": case_bursty,
 }
 
 
@@ -292,7 +333,8 @@ def write_case(folder, frames):
         }
         new_segment = number == 0 or frame["new_segment"]
         commit = new_segment or frame["regs"] != previous_regs
-        index.append(int(new_segment) | int(result["uses_prior"]) << 1 | int(commit) << 2)
+        index.append(int(new_segment) | int(result["uses_prior"]) << 1 | int(commit) << 2
+                     | int(frame.get("abandoned", False)) << 3)
         index.extend(frame["regs"][name] for name in model.REGISTER_NAMES)
         index.extend(NO_OFFSET if beats[name] is None else offsets[name]
                      for name in ("cw", "wf", "pr", "nr", "dp"))

@@ -4,7 +4,6 @@ import numpy as np
 
 import dme_model as model
 
-UPDATE = [1, -1, 2, -2, 1, -1, 2, -2]
 
 
 def settings(width, height, penalty=(0, 16, 8, 12), step=2, active_x=None, active_y=None,
@@ -40,7 +39,7 @@ def test_all_equal_costs_go_to_above_right_at_minus_reach():
     cfg = settings(8, 1, penalty=(0, 0, 0, 0), step=0)
     vx, vy, cost = model.search_frame(flat(8, 1), flat(8, 1), cfg)
     assert vx.tolist() == [[-4] * 8]
-    assert vy.tolist() == [UPDATE]
+    assert vy.tolist() == [[0, 1, 0, -1, 0, 2, 0, -2]]
     assert cost.tolist() == [[0] * 8]
 
 
@@ -97,12 +96,68 @@ def test_pan_predictor_is_clamped_to_44():
 def test_vertical_update_sequence():
     cfg = settings(8, 3, penalty=(255, 0, 255, 255), step=0)
     vx, vy, _ = model.search_frame(flat(8, 3), flat(8, 3), cfg)
-    assert vy.tolist() == [UPDATE,
-                           [0, 1, 0, -1, 0, 1, 0, -2],
-                           [2, -1, 1, -2, 2, -1, 0, -2]]
+    # above-right wins everywhere at k = -R; row 0 starts from zero, later rows from above
+    # row r adds entry (c + r) mod 8 to the vy of block (r-1, c+1)
+    assert vy.tolist() == [[0, 1, 0, -1, 0, 2, 0, -2],
+                           [2, 0, -2, 0, 4, 0, -4, 0],
+                           [0, -3, 0, 6, 0, -6, 0, 1]]
     assert vx.tolist() == [[-4] * 8,
                            [-8] * 7 + [-4],
                            [-12] * 6 + [-8, -4]]
+
+
+def test_vertical_update_moves_with_the_frame_count():
+    assert [model.vertical_update(0, c, 0) for c in range(8)] == [0, 1, 0, -1, 0, 2, 0, -2]
+    assert [model.vertical_update(1, c, 0) for c in range(4)] == [1, 0, -1, 0]
+    assert [model.vertical_update(0, c, 3) for c in range(4)] == [-1, 0, 2, 0]
+    assert model.vertical_update(5, 6, 13) == model.VERTICAL_UPDATE[0]
+    # every column tests the above-right vector unchanged in every other row
+    for c in range(8):
+        assert [model.vertical_update(r, c, 0) == 0 for r in range(4)].count(True) == 2
+
+
+def leading_edge(completed=0):
+    """Vectors of a 16 x 2 frame of random texture moving at (-20, 0). Columns 0 to 7 lie
+    outside the active window, so block (1, 8) sees a zero left vector, and only row 0 gets
+    (-20, 0) from its below predictor, so row 1 can reach it only through above-right."""
+    texture = textured(21, 2, 31)
+    pre, cur = texture[:, 20:], texture[:, :64]
+    cfg = settings(16, 2, active_x=(8, 16))
+    below = (np.full((2, 16), -20), np.zeros((2, 16), np.int64))
+    return model.search_frame(cur, pre, cfg, below, pan=(0, 0), completed=completed)
+
+
+def test_leading_edge_takes_the_unchanged_above_right_vector():
+    vx, vy, _ = leading_edge()
+    assert vx[0, 8:].tolist() == [-20] * 8 and vy[0, 8:].tolist() == [0] * 8
+
+    # update +1 at block (1, 8), so it misses; 0 at block (1, 9), which then leads the row
+    assert (vx[1, 8], vy[1, 8]) != (-20, 0)
+    assert vx[1, 9:15].tolist() == [-20] * 6 and vy[1, 9:15].tolist() == [0] * 6
+
+    # one frame later the zero entry falls on block (1, 8)
+    vx, vy, _ = leading_edge(completed=1)
+    assert vx[1, 8:15].tolist() == [-20] * 7 and vy[1, 8:15].tolist() == [0] * 7
+
+
+def object_blocks_found():
+    import gen_cases
+    results = model.run_sequence(gen_cases.case_leading_edge())
+    return [int(((r["vx"] == 12) & (r["vy"] == 0)).sum()) for r in results]
+
+
+def test_leading_edge_case_finds_the_object_sooner(monkeypatch):
+    # blocks with the object's vector (12, 0) in each frame of the leading_edge case
+    found = object_blocks_found()
+    monkeypatch.setattr(model, "VERTICAL_UPDATE", (1, -1, 2, -2))
+    assert found == [28, 58, 85, 125, 150]
+    assert object_blocks_found() == [17, 31, 57, 93, 96]
+
+
+def test_an_update_without_zero_misses_the_leading_edge(monkeypatch):
+    monkeypatch.setattr(model, "VERTICAL_UPDATE", (1, -1, 2, -2))
+    vx, vy, _ = leading_edge()
+    assert not any(vx[1, c] == -20 and vy[1, c] == 0 for c in range(8, 15))
 
 
 # active window
@@ -116,14 +171,14 @@ def test_blocks_outside_the_window_get_zero_and_background():
 
     # row 1 sees a zero row above, as row 0 of a full window would
     assert vx[1].tolist() == [-4] * 8
-    assert vy[1].tolist() == UPDATE
-    assert vy[2].tolist() == [0, 1, 0, -1, 0, 1, 0, -2]
+    assert vy[1].tolist() == [1, 0, -1, 0, 2, 0, -2, 0]
+    assert vy[2].tolist() == [0, -2, 0, 4, 0, -4, 0, 1]
 
     depth = model.frame_depth(vx, vy, cfg, (0, 0))
     assert depth[0].tolist() == [33] * 8
-    assert depth[1].tolist() == [(16 * (4 + abs(u)) >> 2) for u in UPDATE]
+    assert depth[1].tolist() == [(16 * (4 + abs(u)) >> 2) for u in vy[1].tolist()]
 
-    # vx -4 on 9 blocks against -8 on 7, vy 0 and +1 tie on 4 blocks each
+    # vx -4 on 9 blocks against -8 on 7, vy 0 on 8 of the 16
     assert model.measure_pan(vx, vy, cfg) == (-4, 0)
 
 
@@ -266,7 +321,7 @@ def literal_search(cur, pre, cfg, below, pan, reach=4):
             above = (vx[r - 1][c + 1], vy[r - 1][c + 1]) if r > 0 and c < width - 1 else (0, 0)
             under = (below[0][r + 1][c], below[1][r + 1][c]) if r < height - 1 else (0, 0)
             left = (vx[r][c - 1], vy[r][c - 1]) if c > 0 else (0, 0)
-            vectors = [(above[0], above[1] + UPDATE[c % 4]), under, pan, left]
+            vectors = [(above[0], above[1] + model.vertical_update(r, c, 0)), under, pan, left]
             best = None
             for p, (x, y) in enumerate(vectors):
                 x = min(max(x, -bound), bound)
