@@ -8,22 +8,27 @@ module dme #(
   output logic         wf_ready,
   input  logic         wf_sof,
   input  logic [255:0] wf_data,
+  input  logic [3:0]   wf_frame,
   input  logic         cw_valid,
   output logic         cw_ready,
   input  logic         cw_sof,
   input  logic [127:0] cw_data,
+  input  logic [3:0]   cw_frame,
   input  logic         pr_valid,
   output logic         pr_ready,
   input  logic         pr_sof,
   input  logic [63:0]  pr_data,
+  input  logic [3:0]   pr_frame,
   output logic         nr_valid,
   input  logic         nr_ready,
   output logic         nr_sof,
   output logic [63:0]  nr_data,
+  output logic [3:0]   nr_frame,
   output logic         dp_valid,
   input  logic         dp_ready,
   output logic         dp_sof,
   output logic [31:0]  dp_data,
+  output logic [3:0]   dp_frame,
   input  logic         apb_pclk,
   input  logic         apb_presetn,
   input  logic         apb_psel,
@@ -67,7 +72,8 @@ module dme #(
   logic       frame_go;
   logic       frame_done;
   logic       prior_use;
-  logic [5:0] err_pulse;
+  logic [2:0] update_phase;
+  logic [6:0] err_pulse;
   logic [9:0] cfg_width;
   logic [9:0] cfg_height;
   logic [9:0] cfg_act_x0;
@@ -117,6 +123,19 @@ module dme #(
   logic [31:0] dep_record;
   logic        dp_room;
 
+  // stream alignment
+  logic       wf_held;
+  logic [3:0] wf_number;
+  logic       wf_skip;
+  logic       cw_held;
+  logic [3:0] cw_number;
+  logic       cw_skip;
+  logic       pr_held;
+  logic [3:0] pr_number;
+  logic       pr_skip;
+  logic       frame_aligned;
+  logic [3:0] frame_number;
+
   // stream errors
   logic err_cw_missing;
   logic err_cw_extra;
@@ -124,8 +143,10 @@ module dme #(
   logic err_wf_extra;
   logic err_pr_missing;
   logic err_pr_extra;
+  logic err_frame_skip;
 
-  assign err_pulse = {err_pr_extra, err_pr_missing, err_wf_extra, err_wf_missing, err_cw_extra, err_cw_missing};
+  assign err_pulse = {err_frame_skip, err_pr_extra, err_pr_missing, err_wf_extra, err_wf_missing, err_cw_extra,
+                      err_cw_missing};
   assign frame_done = win_valid && win_last;
 
   // search internals
@@ -167,6 +188,7 @@ module dme #(
     .frame_req        (frame_req),
     .frame_go         (frame_go),
     .prior_use        (prior_use),
+    .update_phase     (update_phase),
     .frame_done       (frame_done),
     .err_pulse        (err_pulse),
     .meas_pan_x       (meas_pan_x),
@@ -216,6 +238,7 @@ module dme #(
     .clk            (clk),
     .rst            (rst),
     .frame_go       (frame_go),
+    .frame_number   (frame_number),
     .prior_use      (prior_use),
     .blk_start      (blk_start),
     .cfg_gain       (cfg_gain),
@@ -236,6 +259,7 @@ module dme #(
     .dp_ready       (dp_ready),
     .dp_sof         (dp_sof),
     .dp_data        (dp_data),
+    .dp_frame       (dp_frame),
     .dp_room        (dp_room)
   );
 
@@ -251,10 +275,17 @@ module dme #(
     .pr_ready       (pr_ready),
     .pr_sof         (pr_sof),
     .pr_data        (pr_data),
+    .pr_frame       (pr_frame),
+    .pr_held        (pr_held),
+    .pr_number      (pr_number),
+    .pr_skip        (pr_skip),
+    .frame_aligned  (frame_aligned),
+    .frame_number   (frame_number),
     .nr_valid       (nr_valid),
     .nr_ready       (nr_ready),
     .nr_sof         (nr_sof),
     .nr_data        (nr_data),
+    .nr_frame       (nr_frame),
     .next_valid     (next_valid),
     .next_row       (next_row),
     .next_col       (next_col),
@@ -280,26 +311,39 @@ module dme #(
   );
 
   dme_ctrl u_ctrl (
-    .clk         (clk),
-    .rst         (rst),
-    .frame_go    (frame_go),
-    .frame_req   (frame_req),
-    .cfg_width   (cfg_width),
-    .cfg_height  (cfg_height),
-    .strips_ok   (strips_ok),
-    .window_ok   (window_ok),
-    .pred_ready  (pred_ready),
-    .win_valid   (win_valid),
-    .win_last    (win_last),
-    .next_valid  (next_valid),
-    .next_row    (next_row),
-    .next_col    (next_col),
-    .blk_start   (blk_start),
-    .guard_row   (guard_row),
-    .guard_col   (guard_col),
-    .sched_valid (sched_valid),
-    .sched_pred  (sched_pred),
-    .sched_group (sched_group)
+    .clk            (clk),
+    .rst            (rst),
+    .frame_go       (frame_go),
+    .frame_req      (frame_req),
+    .prior_use      (prior_use),
+    .wf_held        (wf_held),
+    .wf_number      (wf_number),
+    .cw_held        (cw_held),
+    .cw_number      (cw_number),
+    .pr_held        (pr_held),
+    .pr_number      (pr_number),
+    .wf_skip        (wf_skip),
+    .cw_skip        (cw_skip),
+    .pr_skip        (pr_skip),
+    .frame_aligned  (frame_aligned),
+    .frame_number   (frame_number),
+    .err_frame_skip (err_frame_skip),
+    .cfg_width      (cfg_width),
+    .cfg_height     (cfg_height),
+    .strips_ok      (strips_ok),
+    .window_ok      (window_ok),
+    .pred_ready     (pred_ready),
+    .win_valid      (win_valid),
+    .win_last       (win_last),
+    .next_valid     (next_valid),
+    .next_row       (next_row),
+    .next_col       (next_col),
+    .blk_start      (blk_start),
+    .guard_row      (guard_row),
+    .guard_col      (guard_col),
+    .sched_valid    (sched_valid),
+    .sched_pred     (sched_pred),
+    .sched_group    (sched_group)
   );
 
   dme_wcache u_wcache (
@@ -313,6 +357,11 @@ module dme #(
     .wf_ready       (wf_ready),
     .wf_sof         (wf_sof),
     .wf_data        (wf_data),
+    .wf_frame       (wf_frame),
+    .wf_held        (wf_held),
+    .wf_number      (wf_number),
+    .wf_skip        (wf_skip),
+    .frame_aligned  (frame_aligned),
     .err_wf_missing (err_wf_missing),
     .err_wf_extra   (err_wf_extra),
     .next_row       (next_row),
@@ -340,6 +389,11 @@ module dme #(
     .cw_ready       (cw_ready),
     .cw_sof         (cw_sof),
     .cw_data        (cw_data),
+    .cw_frame       (cw_frame),
+    .cw_held        (cw_held),
+    .cw_number      (cw_number),
+    .cw_skip        (cw_skip),
+    .frame_aligned  (frame_aligned),
     .err_cw_missing (err_cw_missing),
     .err_cw_extra   (err_cw_extra),
     .window_ok      (window_ok),
@@ -360,6 +414,7 @@ module dme #(
     .blk_start    (blk_start),
     .next_row     (next_row),
     .next_col     (next_col),
+    .update_phase (update_phase),
     .pred_above_x (pred_above_x),
     .pred_above_y (pred_above_y),
     .pred_below_x (pred_below_x),

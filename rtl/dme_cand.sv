@@ -13,6 +13,7 @@ module dme_cand #(
   input  logic       blk_start,
   input  logic [9:0] next_row,
   input  logic [9:0] next_col,
+  input  logic [2:0] update_phase,
   input  logic [6:0] pred_above_x,
   input  logic [4:0] pred_above_y,
   input  logic [6:0] pred_below_x,
@@ -86,13 +87,24 @@ module dme_cand #(
   assign start_base = {1'b0, next_col, 2'b00} - 13'(2 + REACH);
 
   // vertical update of the above-right predictor
-  always_comb begin
-    case (next_col[1:0])
-      2'd0: update = 6'sd1;
-      2'd1: update = -6'sd1;
-      2'd2: update = 6'sd2;
-      default: update = -6'sd2;
-    endcase
+  // Entry (c + r + n) mod 8 of 0, +1, 0, -1, 0, +2, 0, -2. It is registered from
+  // next_*, which settle right after blk_start, at least 11 cycles before the next.
+  logic [2:0] update_index;
+
+  assign update_index = next_col[2:0] + next_row[2:0] + update_phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      update <= '0;
+    end else begin
+      case (update_index)
+        3'd1: update <= 6'sd1;
+        3'd3: update <= -6'sd1;
+        3'd5: update <= 6'sd2;
+        3'd7: update <= -6'sd2;
+        default: update <= 6'sd0;
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,6 +1,8 @@
-// Search control: frame state, block order and the 12-cycle block schedule
-// A block starts once its strips, its current window, its predictors and room for
-// its results are all there. blk_start comes three cycles before the block's first
+// Search control: frame state, stream alignment, block order and the block schedule
+// At a frame's start every input unit holds its stream's sof beat, and we compare the
+// frame numbers until they agree, then release the streams with frame_aligned. A
+// block starts once its strips, its current window, its predictors and room for its
+// results are all there. blk_start comes three cycles before the block's first
 // window-cache read, which leaves one cycle for the window address and one for the
 // bank addresses. The age counter then runs the address stages of the four
 // predictors, two row groups each, and a new block may start 12 cycles later.
@@ -9,6 +11,19 @@ module dme_ctrl (
   input  logic       rst,
   input  logic       frame_go,
   output logic       frame_req,
+  input  logic       prior_use,
+  input  logic       wf_held,
+  input  logic [3:0] wf_number,
+  input  logic       cw_held,
+  input  logic [3:0] cw_number,
+  input  logic       pr_held,
+  input  logic [3:0] pr_number,
+  output logic       wf_skip,
+  output logic       cw_skip,
+  output logic       pr_skip,
+  output logic       frame_aligned,
+  output logic [3:0] frame_number,
+  output logic       err_frame_skip,
   input  logic [9:0] cfg_width,
   input  logic [9:0] cfg_height,
   input  logic       strips_ok,
@@ -56,6 +71,57 @@ module dme_ctrl (
       frame_req <= 1'b1;
     end else begin
       frame_req <= !running;
+    end
+  end
+
+  // stream alignment
+  // A number t is behind n when (n - t) mod 16 is 1 to 8 and ahead when (t - n) mod 16
+  // is 1 to 7. The held flags fall only in the cycle after a skip pulse, so no compare
+  // runs while a pulse is out.
+  logic       aligning;
+  logic       all_held;
+  logic       compare;
+  logic       numbers_equal;
+  logic [3:0] wf_lead;
+  logic [3:0] pr_lead;
+  logic       wf_ahead;
+  logic       pr_ahead;
+
+  assign all_held = wf_held && cw_held && (pr_held || !prior_use);
+  assign compare = aligning && all_held && !(wf_skip || cw_skip || pr_skip);
+  assign wf_lead = wf_number - cw_number;
+  assign pr_lead = pr_number - cw_number;
+  assign wf_ahead = (wf_lead != 4'd0) && !wf_lead[3];
+  assign pr_ahead = prior_use && (pr_lead != 4'd0) && !pr_lead[3];
+  assign numbers_equal = (wf_lead == 4'd0) && (!prior_use || (pr_lead == 4'd0));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligning <= 1'b0;
+      frame_aligned <= 1'b0;
+      frame_number <= '0;
+      wf_skip <= 1'b0;
+      cw_skip <= 1'b0;
+      pr_skip <= 1'b0;
+      err_frame_skip <= 1'b0;
+    end else begin
+      frame_aligned <= 1'b0;
+      wf_skip <= 1'b0;
+      cw_skip <= 1'b0;
+      pr_skip <= 1'b0;
+      err_frame_skip <= 1'b0;
+      if (!running && frame_go) begin
+        aligning <= 1'b1;
+      end else if (compare && numbers_equal) begin
+        aligning <= 1'b0;
+        frame_aligned <= 1'b1;
+        frame_number <= cw_number;
+      end else if (compare) begin
+        wf_skip <= (wf_lead != 4'd0) && wf_lead[3];
+        cw_skip <= wf_ahead || pr_ahead;
+        pr_skip <= prior_use && (pr_lead != 4'd0) && pr_lead[3];
+        err_frame_skip <= 1'b1;
+      end
     end
   end
 

@@ -1,5 +1,7 @@
 // Current window: cw input and the two 8x8 window buffers
-// One buffer fills from cw while the other is searched, and they trade places when
+// The frame's sof beat waits at the head of the input buffer, with cw_ready low,
+// until the control has lined up the frame numbers of the streams. One buffer
+// fills from cw while the other is searched, and they trade places when
 // the filling one holds a whole window and the searched one has been read for the
 // last time. Each buffer is written one row pair at a time through its own clock
 // gate. For every reference read we give the four rows of the same row group in
@@ -15,6 +17,11 @@ module dme_cwin (
   output logic             cw_ready,
   input  logic             cw_sof,
   input  logic [127:0]     cw_data,
+  input  logic [3:0]       cw_frame,
+  output logic             cw_held,
+  output logic [3:0]       cw_number,
+  input  logic             cw_skip,
+  input  logic             frame_aligned,
   output logic             err_cw_missing,
   output logic             err_cw_extra,
   output logic             window_ok,
@@ -32,6 +39,8 @@ module dme_cwin (
   logic         push;
   logic         pop;
   logic         hunting;
+  logic         skipping;
+  logic         held_next;
   logic         taking;
   logic         taking_next;
   logic [1:0]   count;
@@ -60,6 +69,7 @@ module dme_cwin (
       count_next = count - 2'd1;
     end
     taking_next = taking && !(push && in_last);
+    held_next = (cw_held && !frame_aligned && !cw_skip) || (push && hunting);
   end
 
   always_ff @(posedge clk) begin
@@ -73,8 +83,20 @@ module dme_cwin (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      cw_number <= '0;
+    end else if (push && hunting) begin
+      cw_number <= cw_frame;
+    end
+  end
+
+  // A skip empties the buffer and hunts for the next sof beat. The beats dropped on
+  // the way belong to the discarded frame, so they are not counted as missing sof.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       cw_ready <= 1'b0;
       hunting <= 1'b0;
+      skipping <= 1'b0;
+      cw_held <= 1'b0;
       taking <= 1'b0;
       count <= '0;
       write_slot <= 1'b0;
@@ -84,9 +106,11 @@ module dme_cwin (
       in_row <= '0;
       err_cw_missing <= 1'b0;
       err_cw_extra <= 1'b0;
-    end else if (frame_go) begin
+    end else if (frame_go || cw_skip) begin
       cw_ready <= 1'b1;
       hunting <= 1'b1;
+      skipping <= cw_skip;
+      cw_held <= 1'b0;
       taking <= 1'b1;
       count <= '0;
       write_slot <= 1'b0;
@@ -97,13 +121,15 @@ module dme_cwin (
       err_cw_missing <= 1'b0;
       err_cw_extra <= 1'b0;
     end else begin
-      cw_ready <= taking_next && (count_next != 2'd2);
+      cw_ready <= taking_next && !held_next && (count_next != 2'd2);
+      cw_held <= held_next;
       taking <= taking_next;
       count <= count_next;
-      err_cw_missing <= drop;
+      err_cw_missing <= drop && !skipping;
       err_cw_extra <= accept && !hunting && cw_sof;
       if (push) begin
         hunting <= 1'b0;
+        skipping <= 1'b0;
         write_slot <= !write_slot;
         in_beat <= in_beat + 2'd1;
         if (in_beat == 2'd3) begin
@@ -130,7 +156,7 @@ module dme_cwin (
   logic       release_valid;
   logic       release_buffer;
 
-  assign pop = (count != 2'd0) && !full[fill_buffer];
+  assign pop = (count != 2'd0) && !full[fill_buffer] && !cw_held;
   assign window_ok = full[search_next];
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module dme_depth (
   input  logic        clk,
   input  logic        rst,
   input  logic        frame_go,
+  input  logic [3:0]  frame_number,
   input  logic        prior_use,
   input  logic        blk_start,
   input  logic [7:0]  cfg_gain,
@@ -28,6 +29,7 @@ module dme_depth (
   input  logic        dp_ready,
   output logic        dp_sof,
   output logic [31:0] dp_data,
+  output logic [3:0]  dp_frame,
   output logic        dp_room
 );
 
@@ -157,10 +159,10 @@ module dme_depth (
   logic [23:0] pack_data;
   logic        pack_first;
   logic        push;
-  logic [32:0] push_beat;
+  logic [36:0] push_beat;
 
   assign push = dep_valid && (pack_count == 2'd3);
-  assign push_beat = {pack_first, dep_record[31:24], pack_data};
+  assign push_beat = {frame_number, pack_first, dep_record[31:24], pack_data};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,7 +188,7 @@ module dme_depth (
   end
 
   // queue
-  logic [32:0] queue [QUEUE_DEPTH];
+  logic [36:0] queue [QUEUE_DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  queue_count;
@@ -218,7 +220,7 @@ module dme_depth (
   // The queue moves a beat on whenever the skid register is empty, which does not
   // depend on dp_ready. The skid register catches that beat when the sink stalls.
   logic        skid_valid;
-  logic [32:0] skid_beat;
+  logic [36:0] skid_beat;
   logic        output_load;
 
   assign pop = (queue_count != 3'd0) && !skid_valid;
@@ -235,14 +237,15 @@ module dme_depth (
       dp_valid <= 1'b0;
       dp_sof <= 1'b0;
       dp_data <= '0;
+      dp_frame <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (output_load) begin
         dp_valid <= skid_valid || pop;
         if (skid_valid) begin
-          {dp_sof, dp_data} <= skid_beat;
+          {dp_frame, dp_sof, dp_data} <= skid_beat;
         end else if (pop) begin
-          {dp_sof, dp_data} <= queue[read_pointer];
+          {dp_frame, dp_sof, dp_data} <= queue[read_pointer];
         end
         skid_valid <= 1'b0;
       end else if (pop) begin

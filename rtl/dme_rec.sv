@@ -1,10 +1,12 @@
 // Record rows: prior records in, new records out, predictor fetch
 // Prior records arrive on pr two to a beat and are written a word at a time into
 // u_prior_0 (even rows) or u_prior_1 (odd rows), each word only after the search has
-// read what it replaces. Before each block starts we read its previous depth and its
-// below vector from these SRAMs and its above-right vector from u_above, which holds
-// the current frame's row above. Block records leave on nr two to a beat through a
-// queue, an output register and a skid register, like the depth output.
+// read what it replaces. A frame without prior records drains pr instead and keeps
+// the first sof beat of a later frame for the next one. Before each block starts we
+// read its previous depth and its below vector from these SRAMs and its above-right
+// vector from u_above, which holds the current frame's row above. Block records leave
+// on nr two to a beat through a queue, an output register and a skid register, like
+// the depth output.
 module dme_rec (
   input  logic        clk,
   input  logic        rst,
@@ -17,10 +19,17 @@ module dme_rec (
   output logic        pr_ready,
   input  logic        pr_sof,
   input  logic [63:0] pr_data,
+  input  logic [3:0]  pr_frame,
+  output logic        pr_held,
+  output logic [3:0]  pr_number,
+  input  logic        pr_skip,
+  input  logic        frame_aligned,
+  input  logic [3:0]  frame_number,
   output logic        nr_valid,
   input  logic        nr_ready,
   output logic        nr_sof,
   output logic [63:0] nr_data,
+  output logic [3:0]  nr_frame,
   input  logic        next_valid,
   input  logic [9:0]  next_row,
   input  logic [9:0]  next_col,
@@ -86,9 +95,12 @@ module dme_rec (
 
   // pr input
   // The two-entry buffer has a fixed slot for the even and the odd beat of a word,
-  // so a full buffer is a whole SRAM word.
+  // so a full buffer is a whole SRAM word. The sof beat of a frame lands in the even
+  // slot and is held there, with pr_ready low, until the frame's streams are lined up.
   logic        pr_enabled;
+  logic        pr_draining;
   logic        pr_hunting;
+  logic        pr_quiet;
   logic [9:0]  port_row;
   logic [8:0]  port_beat;
   logic        port_last;
@@ -103,11 +115,23 @@ module dme_rec (
   logic        even_valid_next;
   logic        odd_valid_next;
   logic        pr_enabled_next;
+  logic        draining_next;
+  logic        held_next;
+  logic        held_kept;
+  logic        ready_idle;
+  logic        ready_stored;
+  logic        frame_end;
+  logic        drain_skip;
+  logic        restart;
+  logic [3:0]  drain_lead;
+  logic        drain_ahead;
 
   assign port_last = (port_row == last_row) && (port_beat == last_beat);
   assign take = pr_valid && pr_ready;
   assign drop = take && pr_hunting && !pr_sof;
   assign store = take && !drop;
+  assign frame_end = win_valid && win_last;
+  assign restart = pr_skip || drain_skip;
 
   always_comb begin
     even_valid_next = even_valid || (store && !port_beat[0]);
@@ -117,6 +141,18 @@ module dme_rec (
       odd_valid_next = 1'b0;
     end
     pr_enabled_next = pr_enabled && !(store && port_last);
+    draining_next = (pr_draining || (frame_aligned && !prior_use)) && !frame_end;
+    held_kept = pr_held && !(frame_aligned && prior_use);
+    held_next = held_kept || (store && pr_hunting);
+  end
+
+  // next pr_ready without and with a stored beat
+  // pr_valid and pr_sof only select between the two, so they stay off the slot enables,
+  // which fan out to 64 flip-flops.
+  always_comb begin
+    ready_idle = (pr_enabled || draining_next) && !held_kept && !(even_valid && odd_valid && !word_write);
+    ready_stored = ((pr_enabled && !port_last) || draining_next) && !held_kept && !pr_hunting
+                   && !((even_valid || !port_beat[0]) && (odd_valid || port_beat[0]) && !word_write);
   end
 
   always_ff @(posedge clk) begin
@@ -130,8 +166,37 @@ module dme_rec (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      pr_number <= '0;
+    end else if (store && pr_hunting) begin
+      pr_number <= pr_frame;
+    end
+  end
+
+  // drain without prior records
+  // A held sof beat whose number is not ahead of the frame's is dropped with the rest
+  // of its frame. The compare is registered to keep it off the pr_ready path, so
+  // drain_skip comes a cycle after the beat is held.
+  assign drain_lead = pr_number - frame_number;
+  assign drain_ahead = (drain_lead != 4'd0) && !drain_lead[3];
+
+  always_ff @(posedge clk) begin
+    if (rst || frame_go) begin
+      drain_skip <= 1'b0;
+    end else begin
+      drain_skip <= pr_draining && pr_held && !drain_skip && !drain_ahead;
+    end
+  end
+
+  // A held beat outlives frame_go, because a frame without prior records may hold
+  // the next frame's sof beat. The quiet flag marks a frame that is being dropped and
+  // stays set across a frame end, so that its beats never count as missing sof.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       pr_enabled <= 1'b0;
+      pr_draining <= 1'b0;
       pr_hunting <= 1'b0;
+      pr_quiet <= 1'b0;
+      pr_held <= 1'b0;
       pr_ready <= 1'b0;
       port_row <= '0;
       port_beat <= '0;
@@ -141,8 +206,23 @@ module dme_rec (
       err_pr_extra <= 1'b0;
     end else if (frame_go) begin
       pr_enabled <= prior_use;
-      pr_hunting <= 1'b1;
+      pr_draining <= 1'b0;
       pr_ready <= 1'b0;
+      if (!pr_held) begin
+        pr_hunting <= 1'b1;
+        port_row <= '0;
+        port_beat <= '0;
+        even_valid <= 1'b0;
+        odd_valid <= 1'b0;
+      end
+      err_pr_missing <= 1'b0;
+      err_pr_extra <= 1'b0;
+    end else if (restart) begin
+      pr_draining <= draining_next;
+      pr_hunting <= 1'b1;
+      pr_quiet <= 1'b1;
+      pr_held <= 1'b0;
+      pr_ready <= pr_enabled || draining_next;
       port_row <= '0;
       port_beat <= '0;
       even_valid <= 1'b0;
@@ -151,13 +231,19 @@ module dme_rec (
       err_pr_extra <= 1'b0;
     end else begin
       pr_enabled <= pr_enabled_next;
-      pr_ready <= pr_enabled_next && !(even_valid_next && odd_valid_next);
+      pr_draining <= draining_next;
+      pr_held <= held_next;
+      pr_ready <= store ? ready_stored : ready_idle;
       even_valid <= even_valid_next;
       odd_valid <= odd_valid_next;
-      err_pr_missing <= drop;
+      err_pr_missing <= drop && !pr_quiet && !pr_draining;
       err_pr_extra <= take && !pr_hunting && pr_sof;
-      if (take && pr_sof) begin
+      if (drop && pr_draining) begin
+        pr_quiet <= 1'b1;
+      end
+      if (store && pr_hunting) begin
         pr_hunting <= 1'b0;
+        pr_quiet <= 1'b0;
       end
       if (store) begin
         if (port_beat == last_beat) begin
@@ -503,10 +589,10 @@ module dme_rec (
   logic [31:0] half_record;
   logic        pack_first;
   logic        push;
-  logic [64:0] push_beat;
+  logic [68:0] push_beat;
 
   assign push = dep_valid && half_valid;
-  assign push_beat = {pack_first, dep_record, half_record};
+  assign push_beat = {frame_number, pack_first, dep_record, half_record};
 
   dme_clock_gate u_half_gate (
     .clk     (clk),
@@ -537,7 +623,7 @@ module dme_rec (
   end
 
   // nr queue, one clock gate per entry
-  logic [64:0] queue [QUEUE_DEPTH];
+  logic [68:0] queue [QUEUE_DEPTH];
   logic [1:0]  write_pointer;
   logic [1:0]  read_pointer;
   logic [2:0]  queue_count;
@@ -545,7 +631,7 @@ module dme_rec (
 
   for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_queue
     logic        entry_clk;
-    logic [64:0] beat;
+    logic [68:0] beat;
 
     dme_clock_gate u_gate (
       .clk     (clk),
@@ -580,7 +666,7 @@ module dme_rec (
 
   // output and skid registers
   logic        skid_valid;
-  logic [64:0] skid_beat;
+  logic [68:0] skid_beat;
   logic        output_load;
 
   assign pop = (queue_count != 3'd0) && !skid_valid;
@@ -597,14 +683,15 @@ module dme_rec (
       nr_valid <= 1'b0;
       nr_sof <= 1'b0;
       nr_data <= '0;
+      nr_frame <= '0;
       skid_valid <= 1'b0;
     end else begin
       if (output_load) begin
         nr_valid <= skid_valid || pop;
         if (skid_valid) begin
-          {nr_sof, nr_data} <= skid_beat;
+          {nr_frame, nr_sof, nr_data} <= skid_beat;
         end else if (pop) begin
-          {nr_sof, nr_data} <= queue[read_pointer];
+          {nr_frame, nr_sof, nr_data} <= queue[read_pointer];
         end
         skid_valid <= 1'b0;
       end else if (pop) begin

@@ -1,10 +1,11 @@
 // APB registers and the register transfer between pclk and clk
-// The register file lives on pclk behind one clock gate per register. Values cross
-// only in a four-phase handshake that the core starts between frames: the core
-// holds its status while its request is high, and the APB side holds the register
-// file and the new flag while its answer is high. Each side takes the other's data
-// only under its synchronized copy of the request or answer, and APB writes wait
-// while a transfer is open.
+// The register file lives on pclk behind one clock gate per register, and a COMMIT
+// write copies its frame registers into the committed set through one more gate.
+// Values cross only in a four-phase handshake that the core starts between frames:
+// the core holds its status while its request is high, and the APB side holds the
+// committed set and the new flag while its answer is high. Each side takes the
+// other's data only under its synchronized copy of the request or answer, and a
+// COMMIT write waits while a transfer is open.
 module dme_regs (
   input  logic        clk,
   input  logic        rst,
@@ -23,8 +24,9 @@ module dme_regs (
   input  logic        frame_req,
   output logic        frame_go,
   output logic        prior_use,
+  output logic [2:0]  update_phase,
   input  logic        frame_done,
-  input  logic [5:0]  err_pulse,
+  input  logic [6:0]  err_pulse,
   input  logic [6:0]  meas_pan_x,
   input  logic [4:0]  meas_pan_y,
   input  logic        pan_idle,
@@ -80,7 +82,7 @@ module dme_regs (
   logic [15:0] status_frame_count;
   logic [6:0]  status_pan_x;
   logic [4:0]  status_pan_y;
-  logic [5:0]  status_error;
+  logic [6:0]  status_error;
   logic        status_enable;
   logic        status_initial;
 
@@ -130,8 +132,8 @@ module dme_regs (
   assign transfer_open = core_request_sync || apb_answer;
   assign take_status = !file_reset && core_request_sync && !apb_answer;
 
-  // While an answer that carries the registers is high, the core may take the register
-  // file at any clk edge. An APB reset in that time is kept owed for the register file,
+  // While an answer that carries the registers is high, the core may take the committed
+  // set at any clk edge. An APB reset in that time is kept owed for both register sets,
   // the commit flag and answer_new until the answer has dropped, and pready stays low
   // until then to keep accesses from seeing the old values. An answer without the
   // registers does not hold the reset back, and an access right after a short reset then
@@ -144,27 +146,27 @@ module dme_regs (
     reset_owed <= (prst || reset_owed) && answer_live;
   end
 
-  // register file, one gated clock per register
-  logic        ctrl_enable;
-  logic        ctrl_prior_valid;
-  logic        ctrl_pan_force;
-  logic [9:2]  size_width;
-  logic [9:0]  size_height;
-  logic [9:0]  active_x_first;
-  logic [9:0]  active_x_end;
-  logic [9:0]  active_y_first;
-  logic [9:0]  active_y_end;
-  logic [7:0]  penalty_spatial;
-  logic [7:0]  penalty_update;
-  logic [7:0]  penalty_temporal;
-  logic [7:0]  penalty_pan;
-  logic [7:0]  step;
-  logic [7:0]  depth_gain;
-  logic [3:0]  depth_shift;
-  logic [7:0]  depth_alpha;
-  logic [7:0]  depth_background;
-  logic [6:0]  pan_set_x;
-  logic [4:0]  pan_set_y;
+  // written set and IRQ_ENABLE, one gated clock per register
+  logic        written_ctrl_enable;
+  logic        written_ctrl_prior_valid;
+  logic        written_ctrl_pan_force;
+  logic [9:2]  written_size_width;
+  logic [9:0]  written_size_height;
+  logic [9:0]  written_active_x_first;
+  logic [9:0]  written_active_x_end;
+  logic [9:0]  written_active_y_first;
+  logic [9:0]  written_active_y_end;
+  logic [7:0]  written_penalty_spatial;
+  logic [7:0]  written_penalty_update;
+  logic [7:0]  written_penalty_temporal;
+  logic [7:0]  written_penalty_pan;
+  logic [7:0]  written_step;
+  logic [7:0]  written_depth_gain;
+  logic [3:0]  written_depth_shift;
+  logic [7:0]  written_depth_alpha;
+  logic [7:0]  written_depth_background;
+  logic [6:0]  written_pan_set_x;
+  logic [4:0]  written_pan_set_y;
   logic [1:0]  irq_enable;
 
   logic       write_ctrl;
@@ -226,89 +228,89 @@ module dme_regs (
 
   always_ff @(posedge gclk_ctrl) begin
     if (file_reset) begin
-      ctrl_enable <= 1'b0;
-      ctrl_prior_valid <= 1'b0;
-      ctrl_pan_force <= 1'b0;
+      written_ctrl_enable <= 1'b0;
+      written_ctrl_prior_valid <= 1'b0;
+      written_ctrl_pan_force <= 1'b0;
     end else begin
-      ctrl_enable <= apb_pwdata[0];
-      ctrl_prior_valid <= apb_pwdata[1];
-      ctrl_pan_force <= apb_pwdata[2];
+      written_ctrl_enable <= apb_pwdata[0];
+      written_ctrl_prior_valid <= apb_pwdata[1];
+      written_ctrl_pan_force <= apb_pwdata[2];
     end
   end
 
   always_ff @(posedge gclk_frame_size) begin
     if (file_reset) begin
-      size_width <= 8'd240;
-      size_height <= 10'd540;
+      written_size_width <= 8'd240;
+      written_size_height <= 10'd540;
     end else begin
-      size_width <= apb_pwdata[9:2];
-      size_height <= apb_pwdata[25:16];
+      written_size_width <= apb_pwdata[9:2];
+      written_size_height <= apb_pwdata[25:16];
     end
   end
 
   always_ff @(posedge gclk_active_x) begin
     if (file_reset) begin
-      active_x_first <= 10'd0;
-      active_x_end <= 10'd960;
+      written_active_x_first <= 10'd0;
+      written_active_x_end <= 10'd960;
     end else begin
-      active_x_first <= apb_pwdata[9:0];
-      active_x_end <= apb_pwdata[25:16];
+      written_active_x_first <= apb_pwdata[9:0];
+      written_active_x_end <= apb_pwdata[25:16];
     end
   end
 
   always_ff @(posedge gclk_active_y) begin
     if (file_reset) begin
-      active_y_first <= 10'd0;
-      active_y_end <= 10'd540;
+      written_active_y_first <= 10'd0;
+      written_active_y_end <= 10'd540;
     end else begin
-      active_y_first <= apb_pwdata[9:0];
-      active_y_end <= apb_pwdata[25:16];
+      written_active_y_first <= apb_pwdata[9:0];
+      written_active_y_end <= apb_pwdata[25:16];
     end
   end
 
   always_ff @(posedge gclk_penalty) begin
     if (file_reset) begin
-      penalty_spatial <= 8'd0;
-      penalty_update <= 8'd16;
-      penalty_temporal <= 8'd8;
-      penalty_pan <= 8'd12;
+      written_penalty_spatial <= 8'd0;
+      written_penalty_update <= 8'd16;
+      written_penalty_temporal <= 8'd8;
+      written_penalty_pan <= 8'd12;
     end else begin
-      penalty_spatial <= apb_pwdata[7:0];
-      penalty_update <= apb_pwdata[15:8];
-      penalty_temporal <= apb_pwdata[23:16];
-      penalty_pan <= apb_pwdata[31:24];
+      written_penalty_spatial <= apb_pwdata[7:0];
+      written_penalty_update <= apb_pwdata[15:8];
+      written_penalty_temporal <= apb_pwdata[23:16];
+      written_penalty_pan <= apb_pwdata[31:24];
     end
   end
 
   always_ff @(posedge gclk_step) begin
     if (file_reset) begin
-      step <= 8'd2;
+      written_step <= 8'd2;
     end else begin
-      step <= apb_pwdata[7:0];
+      written_step <= apb_pwdata[7:0];
     end
   end
 
   always_ff @(posedge gclk_depth) begin
     if (file_reset) begin
-      depth_gain <= 8'd16;
-      depth_shift <= 4'd2;
-      depth_alpha <= 8'd128;
-      depth_background <= 8'd0;
+      written_depth_gain <= 8'd16;
+      written_depth_shift <= 4'd2;
+      written_depth_alpha <= 8'd128;
+      written_depth_background <= 8'd0;
     end else begin
-      depth_gain <= apb_pwdata[7:0];
-      depth_shift <= apb_pwdata[11:8];
-      depth_alpha <= apb_pwdata[23:16];
-      depth_background <= apb_pwdata[31:24];
+      written_depth_gain <= apb_pwdata[7:0];
+      written_depth_shift <= apb_pwdata[11:8];
+      written_depth_alpha <= apb_pwdata[23:16];
+      written_depth_background <= apb_pwdata[31:24];
     end
   end
 
   always_ff @(posedge gclk_pan_set) begin
     if (file_reset) begin
-      pan_set_x <= '0;
-      pan_set_y <= '0;
+      written_pan_set_x <= '0;
+      written_pan_set_y <= '0;
     end else begin
-      pan_set_x <= apb_pwdata[6:0];
-      pan_set_y <= apb_pwdata[12:8];
+      written_pan_set_x <= apb_pwdata[6:0];
+      written_pan_set_y <= apb_pwdata[12:8];
     end
   end
 
@@ -326,19 +328,95 @@ module dme_regs (
   logic [6:0]  measured_pan_x;
   logic [4:0]  measured_pan_y;
   logic [15:0] frame_count;
-  logic [5:0]  error_bits;
+  logic [6:0]  error_bits;
   logic [1:0]  irq_status;
   logic        transfer_new;
   logic        write_commit;
   logic        write_error;
   logic        write_irq_status;
-  logic [5:0]  error_next;
+  logic [6:0]  error_next;
   logic [1:0]  irq_status_next;
 
   assign transfer_new = commit_pending || status_initial;
   assign write_commit = write_strobe && (word_address == ADDR_COMMIT) && apb_pwdata[0];
   assign write_error = write_strobe && (word_address == ADDR_ERROR);
   assign write_irq_status = write_strobe && (word_address == ADDR_IRQ_STATUS);
+
+  // committed set, the only frame values that cross to the core
+  // A COMMIT write waits while a transfer is open, so the set holds still under an
+  // answer, apart from a write that completes in the cycle the request is first seen.
+  // That copy lands with the rising answer, long before the core can sample it.
+  logic        ctrl_enable;
+  logic        ctrl_prior_valid;
+  logic        ctrl_pan_force;
+  logic [9:2]  size_width;
+  logic [9:0]  size_height;
+  logic [9:0]  active_x_first;
+  logic [9:0]  active_x_end;
+  logic [9:0]  active_y_first;
+  logic [9:0]  active_y_end;
+  logic [7:0]  penalty_spatial;
+  logic [7:0]  penalty_update;
+  logic [7:0]  penalty_temporal;
+  logic [7:0]  penalty_pan;
+  logic [7:0]  step;
+  logic [7:0]  depth_gain;
+  logic [3:0]  depth_shift;
+  logic [7:0]  depth_alpha;
+  logic [7:0]  depth_background;
+  logic [6:0]  pan_set_x;
+  logic [4:0]  pan_set_y;
+  logic        gclk_commit;
+
+  dme_clock_gate u_gate_commit (
+    .clk (pclk), .en (write_commit), .rst (file_reset), .scan_en (scan_en), .gclk (gclk_commit)
+  );
+
+  always_ff @(posedge gclk_commit) begin
+    if (file_reset) begin
+      ctrl_enable <= 1'b0;
+      ctrl_prior_valid <= 1'b0;
+      ctrl_pan_force <= 1'b0;
+      size_width <= 8'd240;
+      size_height <= 10'd540;
+      active_x_first <= 10'd0;
+      active_x_end <= 10'd960;
+      active_y_first <= 10'd0;
+      active_y_end <= 10'd540;
+      penalty_spatial <= 8'd0;
+      penalty_update <= 8'd16;
+      penalty_temporal <= 8'd8;
+      penalty_pan <= 8'd12;
+      step <= 8'd2;
+      depth_gain <= 8'd16;
+      depth_shift <= 4'd2;
+      depth_alpha <= 8'd128;
+      depth_background <= 8'd0;
+      pan_set_x <= '0;
+      pan_set_y <= '0;
+    end else begin
+      ctrl_enable <= written_ctrl_enable;
+      ctrl_prior_valid <= written_ctrl_prior_valid;
+      ctrl_pan_force <= written_ctrl_pan_force;
+      size_width <= written_size_width;
+      size_height <= written_size_height;
+      active_x_first <= written_active_x_first;
+      active_x_end <= written_active_x_end;
+      active_y_first <= written_active_y_first;
+      active_y_end <= written_active_y_end;
+      penalty_spatial <= written_penalty_spatial;
+      penalty_update <= written_penalty_update;
+      penalty_temporal <= written_penalty_temporal;
+      penalty_pan <= written_penalty_pan;
+      step <= written_step;
+      depth_gain <= written_depth_gain;
+      depth_shift <= written_depth_shift;
+      depth_alpha <= written_depth_alpha;
+      depth_background <= written_depth_background;
+      pan_set_x <= written_pan_set_x;
+      pan_set_y <= written_pan_set_y;
+    end
+  end
 
   // The APB reset leaves the answer alone, and the answer falls only after the request,
   // as in any transfer (at power-on the core's reset holds the request low, which clears
@@ -366,7 +444,7 @@ module dme_regs (
     error_next = error_bits;
     irq_status_next = irq_status;
     if (write_error) begin
-      error_next = error_next & ~apb_pwdata[5:0];
+      error_next = error_next & ~apb_pwdata[6:0];
     end
     if (write_irq_status) begin
       irq_status_next = irq_status_next & ~apb_pwdata[1:0];
@@ -429,19 +507,21 @@ module dme_regs (
     read_value = '0;
     case (word_address)
       ADDR_ID:          read_value = ID_VALUE;
-      ADDR_CTRL:        read_value = {29'd0, ctrl_pan_force, ctrl_prior_valid, ctrl_enable};
+      ADDR_CTRL:        read_value = {29'd0, written_ctrl_pan_force, written_ctrl_prior_valid, written_ctrl_enable};
       ADDR_COMMIT:      read_value = {31'd0, commit_pending};
-      ADDR_FRAME_SIZE:  read_value = {6'd0, size_height, 6'd0, size_width, 2'd0};
-      ADDR_ACTIVE_X:    read_value = {6'd0, active_x_end, 6'd0, active_x_first};
-      ADDR_ACTIVE_Y:    read_value = {6'd0, active_y_end, 6'd0, active_y_first};
-      ADDR_PENALTY:     read_value = {penalty_pan, penalty_temporal, penalty_update, penalty_spatial};
-      ADDR_STEP:        read_value = {24'd0, step};
-      ADDR_DEPTH:       read_value = {depth_background, depth_alpha, 4'd0, depth_shift, depth_gain};
-      ADDR_PAN_SET:     read_value = {19'd0, pan_set_y, 1'b0, pan_set_x};
+      ADDR_FRAME_SIZE:  read_value = {6'd0, written_size_height, 6'd0, written_size_width, 2'd0};
+      ADDR_ACTIVE_X:    read_value = {6'd0, written_active_x_end, 6'd0, written_active_x_first};
+      ADDR_ACTIVE_Y:    read_value = {6'd0, written_active_y_end, 6'd0, written_active_y_first};
+      ADDR_PENALTY:     read_value = {written_penalty_pan, written_penalty_temporal, written_penalty_update,
+                                      written_penalty_spatial};
+      ADDR_STEP:        read_value = {24'd0, written_step};
+      ADDR_DEPTH:       read_value = {written_depth_background, written_depth_alpha, 4'd0, written_depth_shift,
+                                      written_depth_gain};
+      ADDR_PAN_SET:     read_value = {19'd0, written_pan_set_y, 1'b0, written_pan_set_x};
       ADDR_STATUS:      read_value = {29'd0, commit_pending, running, core_in_reset_sync};
       ADDR_PAN:         read_value = {19'd0, measured_pan_y, 1'b0, measured_pan_x};
       ADDR_FRAME_COUNT: read_value = {16'd0, frame_count};
-      ADDR_ERROR:       read_value = {26'd0, error_bits};
+      ADDR_ERROR:       read_value = {25'd0, error_bits};
       ADDR_IRQ_STATUS:  read_value = {30'd0, irq_status};
       ADDR_IRQ_ENABLE:  read_value = {30'd0, irq_enable};
       default:          read_value = '0;
@@ -449,14 +529,15 @@ module dme_regs (
   end
 
   // APB outputs leave flip-flops
-  // pready is decided one cycle ahead, in the setup phase or a wait cycle.
+  // pready is decided one cycle ahead, in the setup phase or a wait cycle. Only a
+  // COMMIT write waits for an open transfer, since other writes reach the written set.
   always_ff @(posedge pclk) begin
     if (prst || reset_owed) begin
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= '0;
     end else if (setup_phase || waiting) begin
-      apb_pready <= !(apb_pwrite && transfer_open);
+      apb_pready <= !(apb_pwrite && (word_address == ADDR_COMMIT) && transfer_open);
       apb_pslverr <= !mapped;
       apb_prdata <= apb_pwrite ? 32'd0 : read_value;
     end else begin
@@ -482,7 +563,7 @@ module dme_regs (
   logic        initial_pending;
   logic        frame_completed;
   logic [15:0] core_frame_count;
-  logic [5:0]  error_collect;
+  logic [6:0]  error_collect;
   logic        frame_finished;
   logic [9:2]  core_width;
   logic [5:0]  restart_count;
@@ -525,6 +606,7 @@ module dme_regs (
       core_request <= 1'b0;
       frame_go <= 1'b0;
       prior_use <= 1'b0;
+      update_phase <= '0;
       initial_pending <= 1'b1;
       status_frame_count <= '0;
       status_pan_x <= '0;
@@ -559,6 +641,7 @@ module dme_regs (
             if (core_enable) begin
               frame_go <= 1'b1;
               prior_use <= core_prior_valid && frame_completed;
+              update_phase <= core_frame_count[2:0];
               core_state <= CORE_RUN;
             end else begin
               core_state <= CORE_START;

@@ -1,9 +1,11 @@
 // Window cache: fill path, strip table, bank addresses and realignment
 // The previous frame arrives on wf strip by strip and is written into a ring of 32
-// lines by 1,024 pixels held in eight banks. A fill beat takes every cycle that the
-// search leaves free, and one that starts a strip waits until its ring position is
-// retired. Each search read fetches two word columns of four lines, and the
-// realignment turns them into four rows of 16 pixels, one per line bank.
+// lines by 1,024 pixels held in eight banks. The frame's sof beat waits at the head
+// of the input buffer, with wf_ready low, until the control has lined up the frame
+// numbers of the streams. A fill beat takes every cycle that the search leaves free,
+// and one that starts a strip waits until its ring position is retired. Each search
+// read fetches two word columns of four lines, and the realignment turns them into
+// four rows of 16 pixels, one per line bank.
 module dme_wcache (
   input  logic              clk,
   input  logic              rst,
@@ -15,6 +17,11 @@ module dme_wcache (
   output logic              wf_ready,
   input  logic              wf_sof,
   input  logic [255:0]      wf_data,
+  input  logic [3:0]        wf_frame,
+  output logic              wf_held,
+  output logic [3:0]        wf_number,
+  input  logic              wf_skip,
+  input  logic              frame_aligned,
   output logic              err_wf_missing,
   output logic              err_wf_extra,
   input  logic [9:0]        next_row,
@@ -60,6 +67,8 @@ module dme_wcache (
   logic         push;
   logic         pop;
   logic         hunting;
+  logic         skipping;
+  logic         held_next;
   logic         taking;
   logic         taking_next;
   logic [1:0]   count;
@@ -88,6 +97,7 @@ module dme_wcache (
       count_next = count - 2'd1;
     end
     taking_next = taking && !(push && in_last);
+    held_next = (wf_held && !frame_aligned && !wf_skip) || (push && hunting);
   end
 
   always_ff @(posedge clk) begin
@@ -101,8 +111,20 @@ module dme_wcache (
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      wf_number <= '0;
+    end else if (push && hunting) begin
+      wf_number <= wf_frame;
+    end
+  end
+
+  // A skip empties the buffer and hunts for the next sof beat. The beats dropped on
+  // the way belong to the discarded frame, so they are not counted as missing sof.
+  always_ff @(posedge clk) begin
+    if (rst) begin
       wf_ready <= 1'b0;
       hunting <= 1'b0;
+      skipping <= 1'b0;
+      wf_held <= 1'b0;
       taking <= 1'b0;
       count <= '0;
       write_slot <= 1'b0;
@@ -112,9 +134,11 @@ module dme_wcache (
       in_row <= '0;
       err_wf_missing <= 1'b0;
       err_wf_extra <= 1'b0;
-    end else if (frame_go) begin
+    end else if (frame_go || wf_skip) begin
       wf_ready <= 1'b1;
       hunting <= 1'b1;
+      skipping <= wf_skip;
+      wf_held <= 1'b0;
       taking <= 1'b1;
       count <= '0;
       write_slot <= 1'b0;
@@ -125,13 +149,15 @@ module dme_wcache (
       err_wf_missing <= 1'b0;
       err_wf_extra <= 1'b0;
     end else begin
-      wf_ready <= taking_next && (count_next != 2'd2);
+      wf_ready <= taking_next && !held_next && (count_next != 2'd2);
+      wf_held <= held_next;
       taking <= taking_next;
       count <= count_next;
-      err_wf_missing <= drop;
+      err_wf_missing <= drop && !skipping;
       err_wf_extra <= accept && !hunting && wf_sof;
       if (push) begin
         hunting <= 1'b0;
+        skipping <= 1'b0;
         write_slot <= !write_slot;
         in_line <= in_line + 5'd1;
         if (in_line == 5'd31) begin
@@ -179,7 +205,7 @@ module dme_wcache (
               || ((held_row[position] == keep_row) && ({held_upper[position], position} < keep_strip));
   end
 
-  assign pop = !addr_valid && (count != 2'd0) && ((fill_line != 5'd0) || claim_ok);
+  assign pop = !addr_valid && (count != 2'd0) && ((fill_line != 5'd0) || claim_ok) && !wf_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
