@@ -34,16 +34,16 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
-      "+test=vertical",
-      "+test=pan_limit",
-      "+test=still_full",
-      "+test=row_end",
-      "+test=narrow",
-      "+test=letterbox",
+      "+test=vertical +cases=vertical,leading_edge,pan_limit",
+      "+test=row_end +cases=row_end,still_full",
+      "+test=letterbox +cases=letterbox,narrow",
       "+test=resets",
       "+test=sof_errors",
       "+test=registers",
-      "+test=fill_hold"
+      "+test=fill_hold",
+      "+test=realign",
+      "+test=scene_cut",
+      "+test=bursty"
     ]
   },
   "spec": "doc/spec.rst",

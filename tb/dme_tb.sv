@@ -4,6 +4,7 @@
 module dme_tb;
 
   localparam int MAX_FRAMES = 32;
+  localparam int MAX_PARTS  = 4;
   localparam int CW_DEPTH   = 65536;
   localparam int WF_DEPTH   = 65536;
   localparam int REC_DEPTH  = 16384;
@@ -17,9 +18,26 @@ module dme_tb;
   localparam int NR = 3;
   localparam int DP = 4;
 
-  // traffic profiles
-  localparam int FULL   = 0;
-  localparam int RANDOM = 1;
+  // traffic profiles, BURST and PREFETCH for the fill only
+  localparam int FULL     = 0;
+  localparam int RANDOM   = 1;
+  localparam int BURST    = 2;
+  localparam int PREFETCH = 3;
+
+  // DMA bursts of the bursty run. BURST sends a burst back to back and then fetches the next
+  // one for BURST_FETCH cycles. PREFETCH has the next burst ready PREFETCH_PERIOD cycles after
+  // it started the last one.
+  localparam int BURST_BEATS     = 100;
+  localparam int BURST_FETCH     = 200;
+  localparam int PREFETCH_PERIOD = 300;
+
+  // Sources number case frame f as (FRAME_BASE + f) mod 16, so the numbers wrap at frame 3.
+  localparam int FRAME_BASE = 13;
+
+  // ERROR bits
+  localparam logic [31:0] ERR_CW_MISSING = 32'h01;
+  localparam logic [31:0] ERR_WF_MISSING = 32'h04;
+  localparam logic [31:0] ERR_FRAME_SKIP = 32'h40;
 
   // watchdog
   localparam longint STALL_LIMIT = 20000;
@@ -30,17 +48,27 @@ module dme_tb;
   localparam int APB_WAIT_LIMIT = 200;
   localparam int START_LIMIT    = 2000;
 
+  // Only a COMMIT write may wait, once the APB reset has been released for APB_SETTLE pclk
+  // edges. The internal reset and any answer under it are over by then.
+  localparam int APB_SETTLE = 8;
+
   // Short resets in the resets run. Frames 6 to 29 of the resets case form twelve segments
   // of two frames. A short core reset while the core idles starts each of them, and a short
   // APB reset right after the second frame's COMMIT separates their frames. One more idle
   // core reset starts frame 30, and a core reset in the middle of frame 30 starts frame 31.
   // Before the first segment of each pulse length, SWEEP_STEPS idle core resets of that
-  // length step one clk period at a time through the idle transfers.
+  // length step one clk period at a time through the idle transfers. Before segment
+  // TAKEN_PULSE the core reset comes only once a transfer has taken the commit, so that the
+  // core is reset with no commit written since its last transfer.
   localparam int PULSE_FIRST    = 6;
   localparam int PULSE_SEGMENTS = 12;
   localparam int MID_FRAME      = PULSE_FIRST + 2 * PULSE_SEGMENTS;
   localparam int MID_EDGES      = 2;
   localparam int SWEEP_STEPS    = 54;
+  localparam int TAKEN_PULSE    = 7;
+
+  // clk edges of the core resets in the realign run
+  localparam int REALIGN_EDGES = 3;
 
   // Idle core resets: clk edges with rst_n low, whole pclk cycles after the last register
   // write, then tenths of a ns after that pclk edge
@@ -100,22 +128,27 @@ module dme_tb;
   logic         wf_valid = 1'b0;
   logic         wf_sof   = 1'b0;
   logic [255:0] wf_data  = '0;
+  logic [3:0]   wf_frame = '0;
   wire          wf_ready;
   logic         cw_valid = 1'b0;
   logic         cw_sof   = 1'b0;
   logic [127:0] cw_data  = '0;
+  logic [3:0]   cw_frame = '0;
   wire          cw_ready;
   logic         pr_valid = 1'b0;
   logic         pr_sof   = 1'b0;
   logic [63:0]  pr_data  = '0;
+  logic [3:0]   pr_frame = '0;
   wire          pr_ready;
   wire          nr_valid;
   wire          nr_sof;
   wire  [63:0]  nr_data;
+  wire  [3:0]   nr_frame;
   logic         nr_ready = 1'b0;
   wire          dp_valid;
   wire          dp_sof;
   wire  [31:0]  dp_data;
+  wire  [3:0]   dp_frame;
   logic         dp_ready = 1'b0;
   logic         apb_psel    = 1'b0;
   logic         apb_penable = 1'b0;
@@ -138,22 +171,27 @@ module dme_tb;
     .wf_ready    (wf_ready),
     .wf_sof      (wf_sof),
     .wf_data     (wf_data),
+    .wf_frame    (wf_frame),
     .cw_valid    (cw_valid),
     .cw_ready    (cw_ready),
     .cw_sof      (cw_sof),
     .cw_data     (cw_data),
+    .cw_frame    (cw_frame),
     .pr_valid    (pr_valid),
     .pr_ready    (pr_ready),
     .pr_sof      (pr_sof),
     .pr_data     (pr_data),
+    .pr_frame    (pr_frame),
     .nr_valid    (nr_valid),
     .nr_ready    (nr_ready),
     .nr_sof      (nr_sof),
     .nr_data     (nr_data),
+    .nr_frame    (nr_frame),
     .dp_valid    (dp_valid),
     .dp_ready    (dp_ready),
     .dp_sof      (dp_sof),
     .dp_data     (dp_data),
+    .dp_frame    (dp_frame),
     .apb_pclk    (apb_pclk),
     .apb_presetn (apb_presetn),
     .apb_psel    (apb_psel),
@@ -190,18 +228,27 @@ module dme_tb;
   int          frame_height [MAX_FRAMES];
   int          beats [5][MAX_FRAMES];
   int          first [5][MAX_FRAMES];
+  int          part_of [MAX_FRAMES];
+  int          part_first [MAX_PARTS];
 
-  // Run settings
+  // Run settings. A run may go through several cases, one after the other, each starting
+  // with a core reset like any other segment.
   string       test_name = "workload";
-  string       case_name = "workload";
+  string       case_names [$];
   int          seed = 1;
   int          source_traffic = FULL;
   int          fill_traffic = FULL;
+  int          part_fill [MAX_PARTS];
   int          sink_traffic = FULL;
   bit          early_gate = 1'b0;
+  bit          eager_prior = 1'b0;
+  bit          resume_abandoned = 1'b0;
+  bit          check_pace = 1'b0;
+  int          pace_margin = 0;
   logic [31:0] irq_enable = 32'h1;
   int          junk_before [3][MAX_FRAMES];
   int          extra_sof_at [3][MAX_FRAMES];
+  bit          stale_before [MAX_FRAMES];
   int unsigned rng [8];
 
   // State common to the stream processes and the register sequence
@@ -227,6 +274,18 @@ module dme_tb;
   int     commits = 0;
   int     core_pulses = 0;
   int     new_values_kept = 0;
+  int     apb_settled = 0;
+  int     last_waits = 0;
+
+  // Idle fill cycles and pauses so far, and each frame's counts at its first fill beat and
+  // the cycle of its first depth beat
+  longint idle_cycles = 0;
+  longint pauses = 0;
+  logic [2:0] wf_valid_seen = '0;
+  bit     was_idle = 1'b0;
+  longint pace_idle_from [MAX_FRAMES];
+  longint pace_pauses_from [MAX_FRAMES];
+  longint dp_first_cycle [MAX_FRAMES];
 
   // Source holds: stream s offers no beat k >= hold_beat[s] of frame hold_frame[s]
   int     hold_frame [3];
@@ -238,6 +297,7 @@ module dme_tb;
   int     bound_beats [2];
   string  bound_what = "";
   int     fill_stop [$];
+  int     abandon_list [$];
 
   function automatic void fail(input string msg);
     errors++;
@@ -267,6 +327,14 @@ module dme_tb;
     return frame_flags[f][2];
   endfunction
 
+  function automatic bit abandoned(input int f);
+    return frame_flags[f][3];
+  endfunction
+
+  function automatic logic [3:0] frame_number(input int f);
+    return 4'((FRAME_BASE + f) % 16);
+  endfunction
+
   // Random numbers, one generator per user so that runs repeat exactly
   task automatic rnd(input int which, output int unsigned value);
     int unsigned x;
@@ -292,7 +360,8 @@ module dme_tb;
     return n;
   endfunction
 
-  task automatic load_file(input string name, input int needed, input int depth);
+  task automatic load_file(input string case_name, input string name, input int start, input int needed,
+                          input int depth);
     string path;
     int    lines;
     path = {"tests/cases/", case_name, "/", name};
@@ -301,79 +370,101 @@ module dme_tb;
       abort_run($sformatf("cannot open %s", path));
       return;
     end
-    if (lines < needed || lines > depth) begin
-      abort_run($sformatf("%s has %0d lines, the index needs %0d and the bench holds %0d", path, lines, needed, depth));
+    if (lines < needed || start + lines > depth) begin
+      abort_run($sformatf("%s has %0d lines, the index needs %0d and the bench holds %0d from line %0d",
+                          path, lines, needed, depth - start, start));
       return;
     end
     case (name)
-      "index.hex": $readmemh(path, index_mem);
-      "cw.hex":    $readmemh(path, cw_mem);
-      "wf.hex":    $readmemh(path, wf_mem);
-      "pr.hex":    $readmemh(path, pr_mem);
-      "nr.hex":    $readmemh(path, nr_mem);
-      "dp.hex":    $readmemh(path, dp_mem);
+      "index.hex": $readmemh(path, index_mem, start);
+      "cw.hex":    $readmemh(path, cw_mem, start);
+      "wf.hex":    $readmemh(path, wf_mem, start);
+      "pr.hex":    $readmemh(path, pr_mem, start);
+      "nr.hex":    $readmemh(path, nr_mem, start);
+      "dp.hex":    $readmemh(path, dp_mem, start);
       default:     abort_run($sformatf("no memory for %s", name));
     endcase
   endtask
 
+  // The cases of the run, one after the other. The fabric sends frame f's prior records
+  // (the records of frame f-1) in every frame that does not start a segment, so their
+  // count is that of frame f-1.
   task automatic load_case();
     int          total [5];
+    int          part_base [5];
     int          entry;
     int          strips;
+    int          count;
+    int          f;
     logic [31:0] offset;
-    load_file("index.hex", 1, INDEX_DEPTH);
-    frames = index_mem[0];
-    if (frames < 1 || frames > MAX_FRAMES) begin
-      abort_run($sformatf("case %s has %0d frames", case_name, frames));
-      return;
-    end
-    load_file("index.hex", 1 + 16 * frames, INDEX_DEPTH);
+    string       name;
+    frames = 0;
     total = '{default: 0};
     total_blocks = 0;
-    for (int f = 0; f < frames; f++) begin
-      entry = 1 + 16 * f;
-      frame_flags[f] = index_mem[entry];
-      for (int v = 0; v < 8; v++) frame_value[f][v] = index_mem[entry + 1 + v];
-      exp_pan[f] = index_mem[entry + 14];
-      exp_count[f] = index_mem[entry + 15];
-      exp_error[f] = '0;
-      frame_width[f] = int'(frame_value[f][1][9:0]);
-      frame_height[f] = int'(frame_value[f][1][25:16]);
-      if (frame_width[f] < 8 || frame_width[f] % 4 != 0 || frame_height[f] < 1)
-        abort_run($sformatf("frame %0d of case %s is %0d x %0d blocks", f, case_name,
-                            frame_width[f], frame_height[f]));
-      if (f == 0 && !(new_segment(0) && has_commit(0)))
-        abort_run("the first frame of a case must start a segment and commit");
-      if (new_segment(f) && (!has_commit(f) || uses_prior(f)))
-        abort_run($sformatf("frame %0d starts a segment without a commit or with prior records", f));
-      if (!frame_value[f][0][0])
-        abort_run($sformatf("frame %0d has CTRL.enable clear", f));
-      strips = (4 * frame_width[f] + 31) / 32;
-      beats[CW][f] = 4 * frame_width[f] * frame_height[f];
-      beats[WF][f] = 32 * strips * frame_height[f];
-      beats[PR][f] = uses_prior(f) ? frame_width[f] * frame_height[f] / 2 : 0;
-      beats[NR][f] = frame_width[f] * frame_height[f] / 2;
-      beats[DP][f] = frame_width[f] * frame_height[f] / 4;
-      total_blocks += frame_width[f] * frame_height[f];
-      for (int s = CW; s <= DP; s++) begin
-        offset = index_mem[entry + 9 + s];
-        if (beats[s][f] == 0) begin
-          first[s][f] = total[s];
-          continue;
-        end
-        if (offset != total[s])
-          abort_run($sformatf("frame %0d: stream %0d starts at %0d, expected %0d", f, s, offset, total[s]));
-        first[s][f] = total[s];
-        total[s] += beats[s][f];
+    foreach (case_names[p]) begin
+      name = case_names[p];
+      load_file(name, "index.hex", 0, 1, INDEX_DEPTH);
+      count = index_mem[0];
+      if (count < 1 || frames + count > MAX_FRAMES) begin
+        abort_run($sformatf("case %s has %0d frames, after %0d of the run", name, count, frames));
+        return;
       end
+      load_file(name, "index.hex", 0, 1 + 16 * count, INDEX_DEPTH);
+      part_first[p] = frames;
+      part_base = total;
+      for (int i = 0; i < count; i++) begin
+        f = frames + i;
+        entry = 1 + 16 * i;
+        part_of[f] = p;
+        frame_flags[f] = index_mem[entry];
+        for (int v = 0; v < 8; v++) frame_value[f][v] = index_mem[entry + 1 + v];
+        exp_pan[f] = index_mem[entry + 14];
+        exp_count[f] = index_mem[entry + 15];
+        exp_error[f] = '0;
+        frame_width[f] = int'(frame_value[f][1][9:0]);
+        frame_height[f] = int'(frame_value[f][1][25:16]);
+        if (frame_width[f] < 8 || frame_width[f] % 4 != 0 || frame_height[f] < 1)
+          abort_run($sformatf("frame %0d of case %s is %0d x %0d blocks", i, name,
+                              frame_width[f], frame_height[f]));
+        if (i == 0 && !(new_segment(f) && has_commit(f)))
+          abort_run($sformatf("the first frame of case %s must start a segment and commit", name));
+        if (new_segment(f) && (!has_commit(f) || uses_prior(f)))
+          abort_run($sformatf("frame %0d starts a segment without a commit or with prior records", f));
+        if (!frame_value[f][0][0])
+          abort_run($sformatf("frame %0d has CTRL.enable clear", f));
+        if ((index_mem[entry + 9 + PR] == 32'hFFFF_FFFF) != new_segment(f))
+          abort_run($sformatf("frame %0d of case %s: prior records are given %s", i, name,
+                              new_segment(f) ? "for the first frame of a segment" : "for no frame"));
+        strips = (4 * frame_width[f] + 31) / 32;
+        beats[CW][f] = 4 * frame_width[f] * frame_height[f];
+        beats[WF][f] = 32 * strips * frame_height[f];
+        beats[NR][f] = frame_width[f] * frame_height[f] / 2;
+        beats[DP][f] = frame_width[f] * frame_height[f] / 4;
+        beats[PR][f] = new_segment(f) ? 0 : beats[NR][f - 1];
+        if (uses_prior(f) && beats[PR][f] != beats[NR][f])
+          abort_run($sformatf("frame %0d uses the prior records of a frame of another size", f));
+        total_blocks += frame_width[f] * frame_height[f];
+        for (int s = CW; s <= DP; s++) begin
+          offset = index_mem[entry + 9 + s];
+          first[s][f] = total[s];
+          if (beats[s][f] == 0) continue;
+          if (offset != total[s] - part_base[s])
+            abort_run($sformatf("frame %0d of case %s: stream %0d starts at %0d, expected %0d", i, name, s,
+                                offset, total[s] - part_base[s]));
+          total[s] += beats[s][f];
+        end
+      end
+      load_file(name, "cw.hex", part_base[CW], total[CW] - part_base[CW], CW_DEPTH);
+      load_file(name, "wf.hex", part_base[WF], total[WF] - part_base[WF], WF_DEPTH);
+      load_file(name, "pr.hex", part_base[PR], total[PR] - part_base[PR], REC_DEPTH);
+      load_file(name, "nr.hex", part_base[NR], total[NR] - part_base[NR], REC_DEPTH);
+      load_file(name, "dp.hex", part_base[DP], total[DP] - part_base[DP], DP_DEPTH);
+      $display("case %s as frames %0d to %0d: %0d cw, %0d wf, %0d pr, %0d nr and %0d dp beats", name,
+               frames, frames + count - 1, total[CW] - part_base[CW], total[WF] - part_base[WF],
+               total[PR] - part_base[PR], total[NR] - part_base[NR], total[DP] - part_base[DP]);
+      frames += count;
     end
-    load_file("cw.hex", total[CW], CW_DEPTH);
-    load_file("wf.hex", total[WF], WF_DEPTH);
-    load_file("pr.hex", total[PR], REC_DEPTH);
-    load_file("nr.hex", total[NR], REC_DEPTH);
-    load_file("dp.hex", total[DP], DP_DEPTH);
-    $display("case %s: %0d frames, %0d blocks, %0d cw, %0d wf, %0d pr, %0d nr and %0d dp beats",
-             case_name, frames, total_blocks, total[CW], total[WF], total[PR], total[NR], total[DP]);
+    $display("%0d frames, %0d blocks in all", frames, total_blocks);
   endtask
 
   // Handshakes seen at the last clock edge
@@ -396,22 +487,30 @@ module dme_tb;
     endcase
   endfunction
 
-  task automatic put(input int s, input logic valid, input logic sof, input logic [255:0] word);
+  // A source gives the frame number with a sof beat only. On every other beat it drives
+  // another number, which the core must not read.
+  task automatic put(input int s, input logic valid, input logic sof, input logic [255:0] word,
+                     input logic [3:0] number);
+    logic [3:0] shown;
+    shown = sof ? number : number + 4'(1 + cycle % 15);
     case (s)
       CW: begin
         cw_valid = valid;
         cw_sof   = sof;
         cw_data  = word[127:0];
+        cw_frame = shown;
       end
       WF: begin
         wf_valid = valid;
         wf_sof   = sof;
         wf_data  = word;
+        wf_frame = shown;
       end
       default: begin
         pr_valid = valid;
         pr_sof   = sof;
         pr_data  = word[63:0];
+        pr_frame = shown;
       end
     endcase
   endtask
@@ -424,24 +523,44 @@ module dme_tb;
     endcase
   endfunction
 
-  // Whether stream s may offer its next item of frame f (beat k, or a junk beat before beat 0)
-  function automatic bit may_offer(input int s, input int f, input int k, input int junk);
+  function automatic int fill_model(input int f);
+    return part_fill[part_of[f]];
+  endfunction
+
+  // Whether stream s may offer its next item of frame f (beat k, or one of the lead items,
+  // junk or a stale set, before beat 0)
+  function automatic bit may_offer(input int s, input int f, input int k, input int lead);
     // The core's readies are only defined once the power-on reset has passed its
     // synchronizer, so no beat is offered before the release.
     if (!core_released) return 1'b0;
     if (!seg_open[f]) return 1'b0;
-    // The memory fabric sends prior records only once the frame before has produced them.
-    if (s == PR && k == 0 && junk == 0 && f > 0 && beats[PR][f-1] == 0 && !started[f]) return 1'b0;
+    // Unless it sends eagerly, the memory fabric sends the records of a segment's first frame
+    // only once the frame after it has started.
+    if (s == PR && k == 0 && lead == 0 && !eager_prior && f > 0 && new_segment(f - 1) && !started[f])
+      return 1'b0;
     if (k > 0 && !gate[f]) return 1'b0;
     if (s == CW && k > 0 && hold_cw) return 1'b0;
     if (f == hold_frame[s] && k >= hold_beat[s]) return 1'b0;
     return 1'b1;
   endfunction
 
-  task automatic next_gap(input int s, inout int gap, inout int burst);
+  // Fill bursts of the BURST and PREFETCH models, counted over the fill stream
+  int     burst_left = BURST_BEATS;
+  longint burst_due = 0;
+
+  task automatic next_gap(input int s, input int f, inout int gap, inout int burst);
     int unsigned r;
     gap = 0;
-    if (s == WF && fill_traffic == RANDOM) begin
+    if (s == WF && fill_model(f) == BURST) begin
+      burst_left--;
+      if (burst_left == 0) begin
+        burst_left = BURST_BEATS;
+        gap = BURST_FETCH;
+      end
+    end else if (s == WF && fill_model(f) == PREFETCH) begin
+      burst_left--;
+      if (burst_left == 0) burst_left = BURST_BEATS;
+    end else if (s == WF && fill_model(f) == RANDOM) begin
       // Bursts of 1 to 16 beats, each followed by a gap of twice its length on average,
       // so the fill averages one beat every three cycles.
       if (burst > 0) burst--;
@@ -457,25 +576,35 @@ module dme_tb;
     end
   endtask
 
-  // Stream source: frame by frame, beat by beat, with sof on each frame's first beat
+  // Stream source: frame by frame, beat by beat, with sof and the frame number on each
+  // frame's first beat. Junk beats (no sof) and, on pr, a stale copy of the previous frame's
+  // set may come first.
+  localparam int ITEM_BEAT  = 0;
+  localparam int ITEM_JUNK  = 1;
+  localparam int ITEM_STALE = 2;
+
   task automatic source(input int s);
     int          f;
     int          k;
     int          junk;
+    int          stale;
     int          gap;
     int          burst;
+    int          model;
     bit          busy;
-    bit          busy_junk;
+    int          item;
     int unsigned r;
     logic [255:0] word;
     f = 0;
     k = 0;
     junk = 0;
+    stale = 0;
     gap = 0;
     burst = 0;
+    model = FULL;
     busy = 1'b0;
-    busy_junk = 1'b0;
-    put(s, 1'b0, 1'b0, '0);
+    item = ITEM_BEAT;
+    put(s, 1'b0, 1'b0, '0, '0);
     forever begin
       @(posedge clk);
       #(skew_ns);
@@ -485,21 +614,31 @@ module dme_tb;
         busy = 1'b0;
         last_progress = cycle;
         in_beats++;
-        started[f] = 1'b1;
-        if (busy_junk) junk++;
-        else begin
-          k++;
-          taken[s][f] = k;
-        end
-        next_gap(s, gap, burst);
+        // A frame that drains pr may take the next frame's sof beat, so only cw and wf
+        // beats show that a frame has started.
+        if (s != PR) started[f] = 1'b1;
+        case (item)
+          ITEM_JUNK:  junk++;
+          ITEM_STALE: stale++;
+          default: begin
+            if (s == WF && k == 0) begin
+              pace_idle_from[f] = idle_cycles;
+              pace_pauses_from[f] = pauses;
+            end
+            k++;
+            taken[s][f] = k;
+          end
+        endcase
+        if (item == ITEM_BEAT) next_gap(s, f, gap, burst);
       end
 
       // frame abandoned by a core reset
-      if (f < seg_base) begin
+      if (f < seg_base && !resume_abandoned) begin
         busy = 1'b0;
         f = seg_base;
         k = 0;
         junk = 0;
+        stale = 0;
         gap = 0;
       end
 
@@ -509,23 +648,37 @@ module dme_tb;
           f++;
           k = 0;
           junk = 0;
+          stale = 0;
         end
         source_done[s] = (f >= frames);
-        if (f >= frames || !may_offer(s, f, k, junk)) put(s, 1'b0, 1'b0, '0);
+        if (s == WF && f < frames && fill_model(f) != model) begin
+          model = fill_model(f);
+          burst_left = BURST_BEATS;
+          burst_due = 0;
+        end
+        if (f >= frames || !may_offer(s, f, k, junk + stale)) put(s, 1'b0, 1'b0, '0, '0);
         else if (gap > 0) begin
           gap--;
-          put(s, 1'b0, 1'b0, '0);
-        end else begin
+          put(s, 1'b0, 1'b0, '0, '0);
+        end else if (s == WF && model == PREFETCH && burst_left == BURST_BEATS && cycle < burst_due)
+          put(s, 1'b0, 1'b0, '0, '0);
+        else begin
           busy = 1'b1;
-          busy_junk = (k == 0 && junk < junk_before[s][f]);
-          if (busy_junk) begin
+          if (k == 0 && junk < junk_before[s][f]) begin
+            item = ITEM_JUNK;
             for (int i = 0; i < 8; i++) begin
               rnd(5, r);
               word[32*i +: 32] = r;
             end
-            put(s, 1'b1, 1'b0, word);
+            put(s, 1'b1, 1'b0, word, frame_number(f));
+          end else if (s == PR && k == 0 && stale_before[f] && stale < beats[PR][f - 1]) begin
+            item = ITEM_STALE;
+            put(s, 1'b1, stale == 0, beat_word(s, first[PR][f - 1] + stale), frame_number(f - 1));
           end else begin
-            put(s, 1'b1, k == 0 || k == extra_sof_at[s][f], beat_word(s, first[s][f] + k));
+            item = ITEM_BEAT;
+            if (s == WF && model == PREFETCH && burst_left == BURST_BEATS)
+              burst_due = cycle + longint'(PREFETCH_PERIOD);
+            put(s, 1'b1, k == 0 || k == extra_sof_at[s][f], beat_word(s, first[s][f] + k), frame_number(f));
           end
         end
       end
@@ -563,8 +716,28 @@ module dme_tb;
     end
   endtask
 
+  // Fill pace: the depth beats of frame f, from the first to the last, may take 48 cycles
+  // a beat, one more for each idle fill cycle and two more for each pause, counted from the
+  // frame's first fill beat on.
+  function automatic void check_fill_pace(input int f, input longint last);
+    longint idle;
+    longint paused;
+    longint span;
+    longint bound;
+    idle = idle_cycles - pace_idle_from[f];
+    paused = pauses - pace_pauses_from[f];
+    span = last - dp_first_cycle[f];
+    bound = 48 * longint'(beats[DP][f] - 1) + idle + 2 * paused - longint'(pace_margin);
+    $display("frame %0d fill pace: %0.2f cycles per block, %0d idle fill cycles in %0d pauses, depth beats over %0d cycles, bound %0d",
+             f, real'(span) / real'(4 * (beats[DP][f] - 1)), idle, paused, span, bound);
+    if (span > bound)
+      fail($sformatf("frame %0d: the depth beats took %0d cycles, the fill pace allows %0d (%0d idle fill cycles, %0d pauses)",
+                     f, span, bound, idle, paused));
+  endfunction
+
   // Output checks
-  function automatic void take_output(input int o, input logic [63:0] data, input logic sof);
+  function automatic void take_output(input int o, input logic [63:0] data, input logic sof,
+                                      input logic [3:0] number);
     int          s;
     int          f;
     int          k;
@@ -582,17 +755,19 @@ module dme_tb;
       return;
     end
     expected = (o == 0) ? nr_mem[first[NR][f] + k] : {32'b0, dp_mem[first[DP][f] + k]};
-    if (data !== expected || sof !== (k == 0)) begin
+    if (data !== expected || sof !== (k == 0) || number !== frame_number(f)) begin
       blocks = (o == 0) ? 2 : 4;
       block = k * blocks;
-      fail($sformatf("%s beat %0d of frame %0d (blocks %0d to %0d, row %0d, column %0d): got %h sof %b, expected %h sof %b",
+      fail($sformatf("%s beat %0d of frame %0d (blocks %0d to %0d, row %0d, column %0d): got %h sof %b number %0d, expected %h sof %b number %0d",
                      name, k, f, block, block + blocks - 1, block / frame_width[f], block % frame_width[f],
-                     data, sof, expected, k == 0));
+                     data, sof, number, expected, k == 0, frame_number(f)));
     end
     if (f == bound_frame && k >= bound_beats[o])
       fail($sformatf("%s beat %0d of frame %0d left while %s, which allows only %0d", name, k, f,
                      bound_what, bound_beats[o]));
     if (o == 0) nr_cycle[first[NR][f] + k] = cycle;
+    if (o == 1 && k == 0) dp_first_cycle[f] = cycle;
+    if (o == 1 && k == beats[DP][f] - 1 && check_pace) check_fill_pace(f, cycle);
     k++;
     if (k == beats[s][f]) begin
       f++;
@@ -603,9 +778,20 @@ module dme_tb;
   endfunction
 
   always @(posedge clk) begin
+    bit idle;
+
+    // idle fill cycle, with ready high and valid low in this cycle and the two before
+    idle = wf_ready === 1'b1 && !wf_valid && wf_valid_seen[1:0] == 2'b00;
+    if (idle) begin
+      idle_cycles++;
+      if (!was_idle) pauses++;
+    end
+    was_idle = idle;
+    wf_valid_seen = {wf_valid_seen[1:0], wf_valid};
+
     if (core_released) begin
-      if (nr_valid === 1'b1 && nr_ready) take_output(0, nr_data, nr_sof);
-      if (dp_valid === 1'b1 && dp_ready) take_output(1, {32'b0, dp_data}, dp_sof);
+      if (nr_valid === 1'b1 && nr_ready) take_output(0, nr_data, nr_sof, nr_frame);
+      if (dp_valid === 1'b1 && dp_ready) take_output(1, {32'b0, dp_data}, dp_sof, dp_frame);
     end
     // After a core reset the abandoned frame's beats so far must have been a prefix
     // of the expected ones, which take_output has checked beat by beat.
@@ -628,6 +814,8 @@ module dme_tb;
   logic        dp_sof_q = 1'b0;
   logic [63:0] nr_data_q = '0;
   logic [31:0] dp_data_q = '0;
+  logic [3:0]  nr_frame_q = '0;
+  logic [3:0]  dp_frame_q = '0;
 
   always @(posedge clk) begin
     rst_history <= {rst_history[3:0], rst_n};
@@ -642,11 +830,13 @@ module dme_tb;
     if (rst_history == 5'b11111 && rst_n) begin
       if (nr_stalled) begin
         assert (nr_valid === 1'b1) else $error("nr_valid fell without a handshake");
-        assert (nr_data === nr_data_q && nr_sof === nr_sof_q) else $error("nr data changed while stalled");
+        assert (nr_data === nr_data_q && nr_sof === nr_sof_q && nr_frame === nr_frame_q)
+          else $error("nr data changed while stalled");
       end
       if (dp_stalled) begin
         assert (dp_valid === 1'b1) else $error("dp_valid fell without a handshake");
-        assert (dp_data === dp_data_q && dp_sof === dp_sof_q) else $error("dp data changed while stalled");
+        assert (dp_data === dp_data_q && dp_sof === dp_sof_q && dp_frame === dp_frame_q)
+          else $error("dp data changed while stalled");
       end
     end
     nr_stalled <= nr_valid === 1'b1 && nr_ready !== 1'b1 && rst_n;
@@ -655,6 +845,8 @@ module dme_tb;
     nr_sof_q <= nr_sof;
     dp_data_q <= dp_data;
     dp_sof_q <= dp_sof;
+    nr_frame_q <= nr_frame;
+    dp_frame_q <= dp_frame;
 
     // no unknown output once the first reset has been released for 20 cycles
     if (core_released && !core_x_armed) begin
@@ -662,9 +854,11 @@ module dme_tb;
       if (core_x_wait >= 20) core_x_armed <= 1'b1;
     end
     if (core_x_armed &&
-        $isunknown({wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, dp_valid, dp_sof, dp_data, scan_out}))
-      $error("unknown value on a core output: ready wf %b cw %b pr %b, nr %b %b %h, dp %b %b %h, scan %h",
-             wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, dp_valid, dp_sof, dp_data, scan_out);
+        $isunknown({wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, nr_frame, dp_valid, dp_sof, dp_data,
+                    dp_frame, scan_out}))
+      $error("unknown value on a core output: ready wf %b cw %b pr %b, nr %b %b %h %h, dp %b %b %h %h, scan %h",
+             wf_ready, cw_ready, pr_ready, nr_valid, nr_sof, nr_data, nr_frame, dp_valid, dp_sof, dp_data, dp_frame,
+             scan_out);
   end
 
   // Protocol and reset assertions, APB side
@@ -674,6 +868,7 @@ module dme_tb;
 
   always @(posedge apb_pclk) begin
     presetn_history <= {presetn_history[3:0], apb_presetn};
+    apb_settled <= !apb_presetn ? 0 : apb_settled < APB_SETTLE ? apb_settled + 1 : apb_settled;
     if (presetn_history == 5'b0 && !apb_presetn && (apb_pready !== 1'b0 || apb_irq !== 1'b0))
       $error("apb_pready or apb_irq high during the APB reset: pready %b irq %b", apb_pready, apb_irq);
     if (apb_released && !apb_x_armed) begin
@@ -710,10 +905,14 @@ module dme_tb;
   task automatic apb_access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr, input bit now = 1'b0);
     int waits;
+    bit settled;
+    int resets_before;
     if (!now) begin
       @(posedge apb_pclk);
       #1.0;
     end
+    settled = apb_presetn && apb_settled >= APB_SETTLE;
+    resets_before = apb_resets;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -738,6 +937,9 @@ module dme_tb;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     last_progress = cycle;
+    last_waits = waits;
+    if (waits > 0 && settled && apb_resets == resets_before && !(write && addr[11:2] == REG_COMMIT[11:2]))
+      fail($sformatf("%s of %s took %0d wait states, while %s", write ? "write" : "read", reg_name(addr), waits, phase));
   endtask
 
   function automatic logic unmapped(input logic [11:0] addr);
@@ -781,7 +983,7 @@ module dme_tb;
       REG_STATUS:      return 32'h0000_0007;
       REG_PAN:         return 32'h0000_1F7F;
       REG_FRAME_COUNT: return 32'h0000_FFFF;
-      REG_ERROR:       return 32'h0000_003F;
+      REG_ERROR:       return 32'h0000_007F;
       REG_IRQ_STATUS:  return 32'h0000_0003;
       REG_IRQ_ENABLE:  return 32'h0000_0003;
       default:         return 32'h0;
@@ -896,9 +1098,24 @@ module dme_tb;
     while (out_frame[0] < f || out_frame[1] < f) @(posedge clk);
   endtask
 
-  // Core reset: abandon what runs, program frame f during the reset, and release it with
-  // frame f's first beats already offered. In mid-frame the sinks are stalled first, so
-  // that both output valids are high and show the first edges of the reset.
+  // A PENALTY write that is not committed. With every penalty 40 higher the winners stay as
+  // they are and every record's cost field rises by 10, so a frame that ran on it would show.
+  function automatic logic [31:0] stray_penalty(input int f);
+    logic [31:0] value;
+    for (int i = 0; i < 4; i++)
+      value[8*i +: 8] = frame_value[f][4][8*i +: 8] < 8'd216 ? frame_value[f][4][8*i +: 8] + 8'd40
+                                                              : frame_value[f][4][8*i +: 8] - 8'd40;
+    return value;
+  endfunction
+
+  task automatic write_stray(input int f);
+    reg_write(REG_PENALTY, stray_penalty(f));
+  endtask
+
+  // Core reset: abandon what runs, commit frame f's values during the reset, write a stray
+  // value after the commit, and release the reset with frame f's first beats already
+  // offered. In mid-frame the sinks are stalled first, so that both output valids are high
+  // and show the first edges of the reset.
   task automatic core_reset(input int f, input bit mid_frame = 1'b0, input bit bypass = 1'b0);
     logic [31:0] status;
     int          polls;
@@ -943,7 +1160,8 @@ module dme_tb;
       polls++;
     end while (!status[0] && polls < 20);
     if (!status[0]) fail("STATUS.core_reset stays 0 during the core reset");
-    program_frame(f, 1'b0);
+    program_frame(f, 1'b1);
+    write_stray(f);
     for (int g = f; g < frames && (g == f || !new_segment(g)); g++) seg_open[g] = 1'b1;
     wait_cycles(3);
     #(0.5 * period_ns);
@@ -1034,13 +1252,14 @@ module dme_tb;
     commits++;
   endtask
 
-  // Short core reset before frame f, the first of its segment. Software has written frame
-  // f's values without a commit, so the core must fetch them in its initial transfer and
-  // start the frame by itself.
+  // Short core reset before frame f, the first of its segment. Software has committed frame
+  // f's values and then written a stray value. A frame transfer before the reset or the
+  // initial transfer after it takes the commit, and either way the core must hold the
+  // committed values after its initial transfer and start the frame by itself. The sources
+  // offer frame f only after the reset, since the core may already have started it.
   task automatic core_pulse(input int f, input int edges, input int cycles, input int tenths);
     string what;
     what = $sformatf("after a core reset of %0d edges", edges);
-    for (int g = f; g < frames && (g == f || !new_segment(g)); g++) seg_open[g] = 1'b1;
     repeat (cycles) @(posedge apb_pclk);
     #(0.1 * tenths);
     if (started[f]) fail($sformatf("frame %0d took a beat before the core reset that starts it", f));
@@ -1051,6 +1270,7 @@ module dme_tb;
     // that the old frame cannot take the new frame's first beats. The core starts no
     // frame for 64 cycles after the reset.
     repeat (6) @(posedge clk);
+    for (int g = f; g < frames && (g == f || !new_segment(g)); g++) seg_open[g] = 1'b1;
     seg_base = f;
     jump_frame = f;
 
@@ -1063,9 +1283,61 @@ module dme_tb;
     if (!started[f]) begin
       fail($sformatf("frame %0d has not started %0d clk cycles %s, so the core has not fetched its values",
                      f, START_LIMIT, what));
-      reg_write(REG_COMMIT, 32'h1);
+      program_frame(f, 1'b1);
       wait_started_within(f, {what, " and a commit"});
     end
+  endtask
+
+  // COMMIT polled until a transfer has taken the commit, while the core idles
+  task automatic wait_commit_taken(input string what);
+    logic [31:0] data;
+    int          polls;
+    phase = $sformatf("waiting for a transfer to take the commit %s", what);
+    polls = 0;
+    do begin
+      reg_read(REG_COMMIT, data);
+      polls++;
+    end while (data !== 32'h0 && polls < 50);
+    if (data !== 32'h0) fail($sformatf("no transfer takes the commit %s while the core idles", what));
+  endtask
+
+  function automatic string stream_name(input int s);
+    return s == CW ? "cw" : s == WF ? "wf" : "pr";
+  endfunction
+
+  function automatic logic stream_ready(input int s);
+    return s == CW ? cw_ready : s == WF ? wf_ready : pr_ready;
+  endfunction
+
+  // Core reset at the start of frame f, after one of cw and wf has delivered its sof beat
+  // while the other is held back. The sources then go on where they were: the early stream
+  // with the rest of frame f, the held one with all of frame f. The core must drop both
+  // and line the streams up on frame f+1, the first of a segment.
+  task automatic realign_reset(input int f);
+    int    early;
+    int    late;
+    string what;
+    late = hold_frame[CW] == f ? CW : WF;
+    early = late == CW ? WF : CW;
+    what = $sformatf("%s sof beat of frame %0d taken and %s held back", stream_name(early), f, stream_name(late));
+    phase = $sformatf("waiting until the %s", what);
+    while (taken[early][f] == 0) @(posedge clk);
+    wait_cycles(30);
+    if (stream_ready(early) !== 1'b0)
+      fail($sformatf("%s_ready is still high 30 cycles after the sof beat of frame %0d", stream_name(early), f));
+    for (int s = CW; s <= PR; s++)
+      if (taken[s][f] > SKID_ENTRIES)
+        fail($sformatf("%s took %0d beats of frame %0d while %s held its sof beat back", stream_name(s),
+                       taken[s][f], f, stream_name(late)));
+    program_frame(f + 1, 1'b1);
+    $display("core reset of %0d clk edges at %0.1f ns, with the %s", REALIGN_EDGES, $realtime, what);
+    core_reset_pulse(REALIGN_EDGES);
+    repeat (6) @(posedge clk);
+    for (int g = f + 1; g < frames && (g == f + 1 || !new_segment(g)); g++) seg_open[g] = 1'b1;
+    seg_base = f + 1;
+    jump_frame = f + 1;
+    hold_frame[late] = -1;
+    exp_error[f + 1] = ERR_FRAME_SKIP | (early == CW ? ERR_CW_MISSING : ERR_WF_MISSING);
   endtask
 
   // Short APB reset right after the COMMIT of frame f's values, while the core idles on
@@ -1434,7 +1706,29 @@ module dme_tb;
     reg_expect(REG_STATUS, 32'h0, "idle before any commit");
     reg_expect(REG_FRAME_COUNT, 32'h0, "idle before any commit");
     reg_expect(REG_IRQ_STATUS, 32'h0, "idle before any commit");
+    check_commit_waits();
     $display("register checks with the core idle done at %0.1f ns", $realtime);
+  endtask
+
+  // With enable clear the core repeats frame transfers, so accesses meet transfers in
+  // progress. Every other write completes with no wait state, which apb_access checks, and
+  // a COMMIT write that meets a transfer waits for it.
+  task automatic check_commit_waits();
+    int commit_waits;
+    phase = "COMMIT writes while the core repeats transfers";
+    reg_write(REG_CTRL, 32'h0);
+    commit_waits = 0;
+    for (int j = 0; j < 16; j++) begin
+      repeat (j % 5) @(posedge apb_pclk);
+      reg_write(REG_STEP, 32'h20 + j);
+      reg_write(REG_COMMIT, 32'h1);
+      if (last_waits > 0) commit_waits++;
+      reg_write(REG_DEPTH, 32'h0102_0300 + j);
+    end
+    if (commit_waits == 0) fail("none of 16 COMMIT writes waited while the core repeated transfers");
+    wait_commit_taken("with enable clear");
+    reg_expect(REG_STATUS, 32'h0, "after COMMIT writes with enable clear");
+    $display("%0d of 16 COMMIT writes waited for a transfer in progress", commit_waits);
   endtask
 
   // Values written without COMMIT while frame f runs must not reach the core at the next frame.
@@ -1453,7 +1747,7 @@ module dme_tb;
 
   // Frame sequence
   task automatic run_frames();
-    bit          abandoned;
+    bit          aborted;
     bit          uncommitted_done;
     bit          pending_done;
     logic [31:0] data;
@@ -1461,7 +1755,7 @@ module dme_tb;
     uncommitted_done = 1'b0;
     pending_done = 1'b0;
     for (int f = 0; f < frames; f++) begin
-      abandoned = 1'b0;
+      aborted = 1'b0;
 
       // values of the frame
       if (f == 0) begin
@@ -1473,7 +1767,13 @@ module dme_tb;
           k = (f - PULSE_FIRST) / 2;
           phase = $sformatf("programming frame %0d before a core reset", f);
           if (k % 3 == 0 && k < PULSE_SEGMENTS) idle_core_sweep(CORE_PULSE_EDGES[k]);
-          program_frame(f, 1'b0);
+          program_frame(f, 1'b1);
+          write_stray(f);
+          // a core reset with no commit written since the core's last transfer
+          if (k == TAKEN_PULSE) begin
+            wait_commit_taken($sformatf("of frame %0d", f));
+            $display("frame %0d: commit taken by a frame transfer before the core reset", f);
+          end
           core_pulse(f, CORE_PULSE_EDGES[k], CORE_PULSE_CYCLES[k], CORE_PULSE_TENTHS[k]);
         end else core_reset(f);
       end else if (after_commit_pulse(f)) commit_pulse(f, (f - PULSE_FIRST) / 2);
@@ -1494,7 +1794,10 @@ module dme_tb;
       // frame until gate[f] opens, so that a short frame cannot end before the commit has
       // been written and the previous frame's registers have been read.
       if (test_name == "resets" && f >= PULSE_FIRST - 1 && f < MID_FRAME) commit_idle(f);
-      else if (test_name == "resets" && f == MID_FRAME) program_frame(f + 1, 1'b0);
+      else if (test_name == "resets" && f == MID_FRAME) begin
+        program_frame(f + 1, 1'b1);
+        write_stray(f + 1);
+      end
       else if (f + 1 < frames && !new_segment(f + 1)) begin
         if (has_commit(f + 1)) begin
           program_frame(f + 1, 1'b1);
@@ -1506,6 +1809,10 @@ module dme_tb;
           program_frame(f + 1, 1'b1);
           reg_expect(REG_COMMIT, 32'h1, "COMMIT before the transfer");
           expect_status(STATUS_RUNNING | STATUS_PENDING, f > 0 && !new_segment(f), "COMMIT before the transfer");
+          // frame f+1 must run on the committed values, not on this later write
+          write_stray(f + 1);
+          reg_expect(REG_COMMIT, 32'h1, "a write after COMMIT");
+          $display("frame %0d: values committed for frame %0d, then PENALTY written without COMMIT", f, f + 1);
           pending_done = 1'b1;
         end
       end
@@ -1517,6 +1824,12 @@ module dme_tb;
         if (f == 1) fill_holds(1);
       end
 
+      // a core reset after one stream has delivered its sof beat
+      if (test_name == "realign" && abandoned(f)) begin
+        realign_reset(f);
+        aborted = 1'b1;
+      end
+
       // resets in mid-traffic
       if (test_name == "resets") begin
         if (f == 0 || f == 1 || f == 3) apb_reset(f, f != 1);
@@ -1525,21 +1838,22 @@ module dme_tb;
           while (out_frame[0] == f && out_beat[0] < beats[NR][f] / 2) @(posedge clk);
           if (out_frame[0] != f) fail($sformatf("frame %0d ended before the core reset", f));
           core_reset(f + 1, 1'b1, f == 4);
-          abandoned = 1'b1;
+          aborted = 1'b1;
         end else if (f == MID_FRAME) begin
           phase = $sformatf("waiting for the middle of frame %0d", f);
           while (out_frame[0] == f && out_beat[0] < beats[NR][f] / 2) @(posedge clk);
           if (out_frame[0] != f) fail($sformatf("frame %0d ended before the core reset", f));
           core_pulse(f + 1, MID_EDGES, 0, 0);
-          abandoned = 1'b1;
+          aborted = 1'b1;
         end
       end
 
-      if (!abandoned) check_frame(f);
+      if (!aborted) check_frame(f);
       if (test_name == "registers" && pending_done && f + 1 < frames && !new_segment(f + 1) &&
           !has_commit(f + 1)) begin
         reg_read(REG_COMMIT, data);
         if (data !== 32'h0) fail($sformatf("COMMIT reads %h after the transfer", data));
+        reg_expect(REG_PENALTY, stray_penalty(f + 1), "PENALTY written after the COMMIT");
       end
     end
     if (test_name == "registers" && !(uncommitted_done && pending_done))
@@ -1585,42 +1899,82 @@ module dme_tb;
     $finish;
   endtask
 
-  // Run settings of each test
+  // Run settings of each test. +cases=NAME,NAME,... runs several cases under one test's
+  // settings.
   task automatic configure();
+    string cases;
+    int    from;
     for (int s = 0; s < 3; s++)
       for (int f = 0; f < MAX_FRAMES; f++) begin
         junk_before[s][f] = 0;
         extra_sof_at[s][f] = -1;
       end
+    stale_before = '{default: 1'b0};
     case (test_name)
-      "workload":   early_gate = 1'b1;
+      "workload": begin
+        early_gate = 1'b1;
+        check_pace = 1'b1;
+      end
       "stalls": begin
         source_traffic = RANDOM;
         fill_traffic = RANDOM;
         sink_traffic = RANDOM;
         early_gate = 1'b1;
       end
-      "vertical", "pan_limit", "narrow", "resets": ;
+      "vertical", "pan_limit", "narrow", "resets", "leading_edge": ;
       "still_full": early_gate = 1'b1;
       // The fill never waits, so it runs as far ahead of the search as the strip table lets it.
       "row_end": begin
         sink_traffic = RANDOM;
         early_gate = 1'b1;
       end
+      // Prior records come as early as the fabric can send them, so that a frame without
+      // them keeps the next frame's sof beat.
       "letterbox": begin
         source_traffic = RANDOM;
         sink_traffic = RANDOM;
+        eager_prior = 1'b1;
       end
       "sof_errors": irq_enable = 32'h3;
-      "registers":  case_name = "narrow";
+      "registers":  case_names = '{"narrow"};
       "fill_hold":  ;
-      default:      abort_run($sformatf("unknown test %s", test_name));
+      "realign": begin
+        eager_prior = 1'b1;
+        resume_abandoned = 1'b1;
+      end
+      "scene_cut": eager_prior = 1'b1;
+      // the same frames twice, first from a DMA that fetches each burst after sending the
+      // one before, then from one that fetches it while sending the one before
+      "bursty": begin
+        case_names = '{"bursty", "bursty"};
+        early_gate = 1'b1;
+        check_pace = 1'b1;
+      end
+      default: abort_run($sformatf("unknown test %s", test_name));
     endcase
-    if (test_name != "registers") case_name = test_name;
+    if (case_names.size() == 0) case_names = '{test_name};
+    if ($value$plusargs("cases=%s", cases)) begin
+      case_names.delete();
+      from = 0;
+      for (int i = 0; i <= cases.len(); i++)
+        if (i == cases.len() || cases[i] == ",") begin
+          if (i > from) case_names.push_back(cases.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
+    if (case_names.size() == 0 || case_names.size() > MAX_PARTS)
+      abort_run($sformatf("%0d cases in one run, the bench takes 1 to %0d", case_names.size(), MAX_PARTS));
+    part_fill = '{default: fill_traffic};
+    if (test_name == "bursty") begin
+      part_fill[0] = BURST;
+      part_fill[1] = PREFETCH;
+    end
+    void'($value$plusargs("pace_margin=%d", pace_margin));
   endtask
 
   task automatic configure_frames();
     bit shape_ok;
+    int cut;
     for (int f = 0; f < frames; f++) begin
       seg_open[f] = 1'b0;
       gate[f] = 1'b0;
@@ -1634,11 +1988,21 @@ module dme_tb;
       for (int f = 0; f < frames; f++)
         gate[f] = !(f + 1 < frames && !new_segment(f + 1) && has_commit(f + 1));
 
+    // Frames that a core reset abandons. The resets run abandons a few more in mid-frame and
+    // checks what they gave out until then.
+    abandon_list.delete();
+    for (int f = 0; f < frames; f++)
+      if (abandoned(f)) abandon_list.push_back(f);
+    if (abandon_list.size() > 0 && test_name != "resets" && test_name != "realign")
+      abort_run($sformatf("frame %0d is abandoned by a core reset, which only the resets and realign runs give",
+                          abandon_list[0]));
+
     // frames that the reset and register sequences rely on
     if (test_name == "resets") begin
       shape_ok = frames == MID_FRAME + 2 && !new_segment(1) && !new_segment(2) && new_segment(3) &&
                  !new_segment(4) && new_segment(5) && new_segment(MID_FRAME) &&
-                 new_segment(MID_FRAME + 1) && beats[NR][MID_FRAME] >= 4;
+                 new_segment(MID_FRAME + 1) && beats[NR][MID_FRAME] >= 4 &&
+                 abandon_list.size() == 1 && abandoned(MID_FRAME);
       for (int f = PULSE_FIRST; f < MID_FRAME; f += 2)
         shape_ok &= new_segment(f) && !new_segment(f + 1);
       if (!shape_ok)
@@ -1665,6 +2029,34 @@ module dme_tb;
       hold_beat[CW] = 4 * RING_STOP[0];
       set_fill_hold(1, 0);
     end
+    // In the realign run wf delivers the sof beat of the first abandoned frame with cw held
+    // back, and cw that of the second with wf held back.
+    if (test_name == "realign") begin
+      shape_ok = abandon_list.size() == 2;
+      foreach (abandon_list[i])
+        shape_ok &= abandon_list[i] + 1 < frames && !new_segment(abandon_list[i]) &&
+                    new_segment(abandon_list[i] + 1);
+      if (!shape_ok)
+        abort_run("the realign case needs two abandoned frames inside segments, each followed by a new segment");
+      hold_frame[CW] = abandon_list[0];
+      hold_beat[CW] = 0;
+      hold_frame[WF] = abandon_list[1];
+      hold_beat[WF] = 0;
+    end
+
+    // In the scene_cut run the frame after the cut uses the records of the cut frame. In the
+    // frame after that, pr first sends a stale copy of the records that the frame before used,
+    // which the core must skip.
+    if (test_name == "scene_cut") begin
+      cut = -1;
+      for (int f = 1; f < frames && cut < 0; f++)
+        if (!new_segment(f) && !uses_prior(f)) cut = f;
+      if (cut < 0 || cut + 2 >= frames || !uses_prior(cut + 1) || !uses_prior(cut + 2) || new_segment(cut + 2))
+        abort_run("the scene_cut case needs a frame without prior records followed by two that use them");
+      stale_before[cut + 2] = 1'b1;
+      exp_error[cut + 2] = ERR_FRAME_SKIP;
+    end
+
     if (test_name == "sof_errors" && !(frames >= 2 && !new_segment(1) && uses_prior(1)))
       abort_run("the sof_errors case needs a second frame that uses prior records");
 
@@ -1700,7 +2092,8 @@ module dme_tb;
     configure();
     load_case();
     configure_frames();
-    $display("test %s on case %s, seed %0d, clk period %0.4f ns", test_name, case_name, seed, period_ns);
+    $display("test %s, seed %0d, clk period %0.4f ns, frames numbered from %0d", test_name, seed, period_ns,
+             FRAME_BASE);
 
     // clocks, streams and watchdog
     fork
