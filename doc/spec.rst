@@ -58,8 +58,8 @@ Four predictors are formed for each block, in this order:
 order predictor      class    vector before clamping
 ===== ============== ======== ===============================================
 0     above-right    update   the current frame's vector of block (r-1, c+1),
-                              with vy + u(c); zero before the update where
-                              r = 0 or c = W-1
+                              with vy + u(r, c); zero before the update
+                              where r = 0 or c = W-1
 1     below          temporal the previous frame's vector of block (r+1, c);
                               zero where r = H-1 or the frame uses no prior
                               records
@@ -68,9 +68,17 @@ order predictor      class    vector before clamping
                               zero where c = 0
 ===== ============== ======== ===============================================
 
-The vertical update u(c) is +1, -1, +2, -2 for c mod 4 = 0, 1, 2, 3. It
-is needed because only horizontal offsets are searched, so without it no
-vertical component could ever appear. A neighbour outside the grid is
+The vertical update u(r, c) is the entry (c + r + n) mod 8 of the
+sequence 0, +1, 0, -1, 0, +2, 0, -2, where n is the number of frames
+that the core has completed since its reset. The update is needed
+because only horizontal offsets are searched, so without it no vertical
+component could ever appear. Every other block tests the above-right
+vector as it is, and the sequence moves by one block from row to row and
+from frame to frame, so every column tests it unchanged in every other
+row. This matters at the leading edge of a moving object, where the
+left, below and pan predictors still hold the background's vector and
+only the above-right neighbour holds the object's. An update that is
+never zero would test that vector only one or two lines off. A neighbour outside the grid is
 replaced by the zero vector, so no memory word that was never written is
 read. Each predictor's vx is then clamped to -X..+X and its vy (after the
 update) to -12..+12, so every tested vector stays within +-48.
@@ -205,9 +213,11 @@ slot  window cache                                     note
 11    fill beat
 ===== ================================================ ===============
 
-The fill slots are spread to every third cycle, so a DMA that delivers
-one beat every three cycles on average is never turned away, and every
-cycle in which no block is being searched is a fill slot too.
+The fill slots are spread to every third cycle, and every cycle in which
+no block is being searched is a fill slot too. A block uses four fill
+beats on average, as many as it has fill slots, so the fill gains on the
+search only while the search waits. The dme interface document (section
+Fill pace) states what this asks of the DMA.
 
 The search names the block to ``dme_rec`` ahead of time and pulses
 ``blk_start`` when it starts it. Slot 0 is the third cycle after
@@ -299,6 +309,27 @@ starts a block only when the queues have room for every block started
 and not yet delivered, so a stopped sink stops the search without losing
 a result.
 
+Stream alignment
+----------------
+
+Each input unit hunts for its stream's ``sof`` beat at ``frame_go`` and
+keeps that beat at the head of its skid buffer, with ready low, until
+``dme_ctrl`` has compared the frame numbers of all streams that the
+frame uses. ``dme_ctrl`` then either pulses ``frame_aligned``, and every
+stream goes on from its held beat, or pulses ``*_skip`` for the streams
+that discard their frame (see the dme interface document, section Start of a
+frame). A skipped stream empties its skid buffer and hunts again without
+flagging missing ``sof`` beats. The search itself needs no change,
+because it waits for fill strips, current windows and prior records
+anyway.
+
+In a frame that does not use prior records ``dme_rec`` drains ``pr``
+from ``frame_aligned`` on: it drops beats up to a ``sof`` beat, drops
+each ``pr`` frame whose number is not ahead of ``frame_number`` and keeps
+a ``sof`` beat that is ahead in its skid buffer for the next frame. The
+output queues carry the frame number with each beat, since the outputs
+of one frame may still be leaving while the next frame runs.
+
 Units
 -----
 
@@ -363,6 +394,14 @@ signal                   from      meaning
 ``win_row``, ``win_col`` sad       the block
 ``win_active``           sad       the block is inside the active window
 ``win_last``             sad       the frame's last block
+``wf_held``, ``cw_held``, wcache,   level: the stream holds its ``sof`` beat, whose frame
+``pr_held``              cwin, rec number is in ``*_number`` (4 bits)
+``wf_skip``, ``cw_skip``, ctrl     pulse: the stream discards its held frame
+``pr_skip``
+``frame_aligned``        ctrl      pulse: every stream that the frame uses holds a ``sof``
+                                   beat of one number, and the streams go on
+``frame_number``         ctrl      the frame's number, valid from ``frame_aligned`` on
+``update_phase``         regs      frames completed since the core's reset, mod 8
 ``err_*``                streams   one-cycle pulses for the ``ERROR`` bits
 ======================== ========= =========================================================
 
@@ -387,7 +426,7 @@ Clock gates are ICG cells behind ``dme_clock_gate``. The wrapper ORs its
 domain's synchronized reset into the functional enable, so every gated
 register is clocked throughout reset and takes its reset value. They gate
 the current-window buffers, the pan histogram bins, the record packing
-registers and the register file.
+registers, the register file and its committed set.
 
 Every SRAM input needs 50 ps of hold at every corner (55 ps with the 10%
 derate on its typical-only view), about 1,450 inputs in all. We meet this
@@ -479,13 +518,13 @@ run on.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 1507dd4. The first whole sign-off run called
-for one more RTL change, which that commit holds: a short core reset
-could let the APB side take the reset status as an ordinary transfer and
-raise the frame interrupt. Any later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL was first frozen at commit 1507dd4. A second reading of the plan
+(R16 to R21 in the design review) then changed the streams, the register
+transfer and the vertical update, and the RTL is frozen again at commit
+c9513ee. Any later RTL change needs a reason from a report, a review or a
+failing test.
 
-The frozen RTL fixes the floorplan: a die of 176.85 x 247.59 um (1.400
-times as tall as wide) and a core of 172.53 x 243.27 um, 52.99% utilized
-at the floorplan by the scan netlist's cells, the taps and the macros.
-The sign-off configuration holds the die to that outline.
+The frozen RTL fixes the floorplan: a die of 177.336 x 248.400 um (1.4007
+times as tall as wide) and a core of 173.016 x 244.080 um, 52.96%
+utilized at the floorplan by the scan netlist's cells, the taps and the
+macros. The sign-off configuration holds the die to that outline.
