@@ -95,12 +95,20 @@ $(BUILD)/grt.stamp: $(BUILD)/4_cts.odb FORCE
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
 	$(call timed,grt,STAGE_DB=$(BUILD)/4_cts.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/global_route.tcl)
 
-# Detailed route, fill, the final database, DEF and netlist, timing on extracted wires
+# Detailed route
 $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,$(BUILD)/5_1_grt.odb $(SDC) $(SETUP) $(FLOW)/timing.tcl $(FLOW)/route.tcl tools/tools.mk,$(THREADS))
 
-$(BUILD)/6_final.odb: $(BUILD)/route.stamp
+$(BUILD)/6_1_route.odb: $(BUILD)/route.stamp
 	$(call timed,route,STAGE_DB=$(BUILD)/5_1_grt.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/route.tcl)
+
+# Hold repair on extracted wires, fill, the final database, DEF and netlist, timing on extracted wires
+$(BUILD)/final.stamp: $(BUILD)/6_1_route.odb FORCE
+	$(call stamp,$(BUILD)/6_1_route.odb $(SDC) $(SETUP) $(FLOW)/timing.tcl $(FLOW)/route_repair.tcl tools/tools.mk,$(THREADS))
+
+$(BUILD)/6_final.odb: $(BUILD)/final.stamp
+	$(call timed,route_repair,STAGE_DB=$(BUILD)/6_1_route.odb REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) \
+	  $(FLOW)/route_repair.tcl)
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(REPORTS)/route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit $(FLOW)/picture.tcl > $(LOGS)/route_picture.log 2>&1
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE=$(REPORTS)/route_small.png PICTURE_ROUTED=1 PICTURE_HEIGHT=600 \
@@ -113,6 +121,33 @@ $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(call timed,gds,STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
 	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
+
+# Hand-off views: GDS, netlist, SPEF, abstract, constraints by mode and Liberty at both corners.
+# The Liberty views come from a copy of the constraints without the ports' driving cell, which
+# would otherwise enter every arc of the view once more at the chip level.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(BUILD)/6_final.spef STAGE_DB=$(BUILD)/6_final.odb \
+  REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/handoff.tcl
+
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)/views_sdc
+	sed '/set_driving_cell/d' constraints/dme_common.sdc > $(HANDOFF)/views_sdc/dme_common.sdc
+	cp constraints/dme_func.sdc $(HANDOFF)/views_sdc/dme_func.sdc
+	$(call timed,handoff_lef,HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_SDC=constraints/dme_func.sdc $(HANDOFF_RUN))
+	$(call timed,handoff_sdc_func,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_func.sdc HANDOFF_CORNER=ss \
+	  HANDOFF_SDC=constraints/dme_func.sdc $(HANDOFF_RUN))
+	$(call timed,handoff_sdc_shift,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_shift.sdc HANDOFF_CORNER=ss \
+	  HANDOFF_SDC=constraints/dme_shift.sdc $(HANDOFF_RUN))
+	$(call timed,handoff_lib_ss,HANDOFF_VIEW=timing HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF)/views_sdc/dme_func.sdc \
+	  $(HANDOFF_RUN))
+	$(call timed,handoff_lib_ff,HANDOFF_VIEW=timing HANDOFF_CORNER=ff HANDOFF_SDC=$(HANDOFF)/views_sdc/dme_func.sdc \
+	  $(HANDOFF_RUN))
+	cp $(BUILD)/6_final.gds $(HANDOFF)/dme.gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/dme.v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/dme.spef
+	@for view in dme.gds dme.v dme.spef dme.lef dme_func.sdc dme_shift.sdc dme_ss.lib dme_ff.lib; do \
+	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+	@ls -l $(HANDOFF)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -267,7 +302,7 @@ early: $(BUILD)/3_2_place.odb
 
 ci-flow: check-placed check-floorplan check-placed-selftest check-floorplan-selftest
 
-.PHONY: all synth floorplan place cts grt route gds early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
+.PHONY: all synth floorplan place cts grt route gds handoff early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
 FORCE:
 
 # Vt shares (SLVT at most 25% of the instances) and the count of cells the kit update bans
@@ -301,3 +336,11 @@ ci: model-check function-check ci-flow check-cells check-cells-selftest equiv eq
   xcheck xcheck-selftest
 
 .PHONY: model-check function-check ci
+
+# Whole sign-off from a clean checkout: the layout to GDS and its hand-off views, the project's own
+# checks, and the sign-off command on every check, with its figures recorded under runs/
+SIGNOFF_THREADS := 10
+signoff: handoff check-floorplan check-cells scan-sim xcheck
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
+
+.PHONY: signoff

@@ -30,7 +30,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_n apb_
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 
 # West: window fill and current windows
-set west_inputs [get_ports {wf_valid wf_sof wf_data[*] cw_valid cw_sof cw_data[*]}]
+set west_inputs [get_ports {wf_valid wf_sof wf_frame[*] wf_data[*] cw_valid cw_sof cw_frame[*] cw_data[*]}]
 set west_outputs [get_ports {wf_ready cw_ready}]
 set_input_delay {*}$core_side -max 450 $west_inputs
 set_input_delay {*}$core_side -min 0 $west_inputs
@@ -38,8 +38,8 @@ set_output_delay {*}$core_side -max 450 $west_outputs
 set_output_delay {*}$core_side -min 0 $west_outputs
 
 # North: prior records in, new records out
-set north_inputs [get_ports {pr_valid pr_sof pr_data[*] nr_ready}]
-set north_outputs [get_ports {pr_ready nr_valid nr_sof nr_data[*]}]
+set north_inputs [get_ports {pr_valid pr_sof pr_frame[*] pr_data[*] nr_ready}]
+set north_outputs [get_ports {pr_ready nr_valid nr_sof nr_frame[*] nr_data[*]}]
 set_input_delay {*}$core_side -max 560 $north_inputs
 set_input_delay {*}$core_side -min 0 $north_inputs
 set_output_delay {*}$core_side -max 560 $north_outputs
@@ -47,7 +47,7 @@ set_output_delay {*}$core_side -min 0 $north_outputs
 
 # East: depth
 set east_inputs [get_ports dp_ready]
-set east_outputs [get_ports {dp_valid dp_sof dp_data[*]}]
+set east_outputs [get_ports {dp_valid dp_sof dp_frame[*] dp_data[*]}]
 set_input_delay {*}$core_side -max 730 $east_inputs
 set_input_delay {*}$core_side -min 0 $east_inputs
 set_output_delay {*}$core_side -max 730 $east_outputs

@@ -21,10 +21,12 @@ set apb_side [at_mean_arrival pclk]
 set budget [expr {0.5 * $shift_period}]
 
 # Core ports, with chains 0 to 14
-set core_inputs [get_ports {rst_n wf_valid wf_sof wf_data[*] cw_valid cw_sof cw_data[*] pr_valid pr_sof pr_data[*]
-  nr_ready dp_ready scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
+set core_inputs [get_ports {rst_n wf_valid wf_sof wf_frame[*] wf_data[*] cw_valid cw_sof cw_frame[*] cw_data[*]
+  pr_valid pr_sof pr_frame[*] pr_data[*] nr_ready dp_ready scan_en test_mode
+  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]
   scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_outputs [get_ports {wf_ready cw_ready pr_ready nr_valid nr_sof nr_data[*] dp_valid dp_sof dp_data[*]
+set core_outputs [get_ports {wf_ready cw_ready pr_ready nr_valid nr_sof nr_frame[*] nr_data[*] dp_valid dp_sof
+  dp_frame[*] dp_data[*]
   scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
   scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_side -max $budget $core_inputs

@@ -137,3 +137,12 @@ proc hold_buffer_counts {} {
   }
   list $total $on_srams
 }
+
+# Violations, counted afresh by the router's checker
+proc count_violations {report} {
+  drt::check_drc -output_file $report
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $channel]]
+  close $channel
+  return $count
+}
