@@ -133,6 +133,88 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 8,067 (54.8% with taps and macros)
      - `signoff`_
 
+   * - S2
+     - c9513ee
+     - synthesis of the RTL after the second review
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,737 (43,953 cells by unit)
+     - `review2`_
+   * - P3
+     - c9513ee
+     - placement
+     - +21.7
+     - 0
+     - 
+     - 
+     - 
+     - 22,673 with taps and macros, 53.7%
+     - `review2`_
+   * - C3
+     - c9513ee
+     - clock tree
+     - +27.9
+     - 0
+     - +6.7 (FF)
+     - 
+     - 
+     - 
+     - `review2`_
+   * - G3
+     - c9513ee
+     - global route
+     - +31.6
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 
+     - 
+     - `review2`_
+   * - R3
+     - c9513ee
+     - detailed route, fill, GDS
+     - +32.6 (extracted)
+     - 0
+     - -3.9 (FF)
+     - 0
+     - 0
+     - 
+     - `review2`_
+   * - R4
+     - c9513ee, hold margin 24 ps at global route (not kept)
+     - detailed route, fill, GDS
+     - +24.7 (extracted)
+     - 0
+     - -6.1 (FF)
+     - 0
+     - 0
+     - 
+     - `review2`_
+   * - R5
+     - f9b0bc3
+     - detailed route, hold repair, fill, GDS
+     - +32.6 (extracted)
+     - 0
+     - +13.2 (FF)
+     - 0
+     - 0
+     - 
+     - `review2`_
+   * - F3
+     - f9b0bc3
+     - whole sign-off: PASS
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `signoff`_
+
+.. _review2: review2.rst
 .. _trial_placement: trial_placement.rst
 .. _signoff: signoff.rst
 .. _route: route.rst

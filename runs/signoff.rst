@@ -99,3 +99,67 @@ Sample lines of the report::
 The SRAMs are fakeram macros with typical-only timing views, so paths
 through them carry a 10% derate and are estimates, and their power is the
 specification's estimate of 3 mW (256 x 128) and 2 mW (256 x 64) each.
+
+Run F3: the new RTL
+-------------------
+
+Run F3 (commit f9b0bc3 with the RTL frozen at c9513ee, layout of run R5)
+ended SIGNOFF PASS after 30 minutes, with ``--record``, which renewed
+``runs/signoff.csv``. All 28 checks that apply passed, with the same
+five checks having nothing to judge as in F2. A run of the layout, logic
+and timing checks alone on the same layout had passed them all first.
+
+=========================== ==========================================
+figure                      value
+=========================== ==========================================
+setup slack                 +34.2 ps (SS, ``wf_valid`` into a fill skid
+                            entry)
+hold slack                  +12.7 ps (FF, a scan input in the pan unit)
+clock latency / skew        264.8 ps / 18.9 ps
+port skew                   10.0 ps
+clock slew at registers     28.8 ps (typical; limit 60)
+logic cells synthesized     42,512 (limit 150,000)
+placed cells                51,374, 8,302 um2; 55.0% with taps and macros
+power on the workload       83.2 mW (SRAMs 60.7 mW, leakage 1.4 mW)
+static IR drop              1.89% (13.3 mV; limit 3%)
+router violations, DRC      0, 0 (42,487 stock markers)
+coverage                    99.6% of lines, 99.3% of branches
+mutants caught              93% of 30 (28), 100% of 20 in control logic
+gate-level runs             24 of 24 (synthesized and final netlists)
+bench                       12 runs, ``FIGURE block_cycles 12``
+=========================== ==========================================
+
+Sample lines of the report::
+
+    PASS  slack        36 of 36 items passed, 302 s
+            pass setup/func/SS: 0.034233 ns (at least 0), wf_valid to
+            u_wcache.entry_0[11]$_DFFE_PP_/D
+    PASS  mutants      2 of 2 items passed, 1817 s
+            note: survivor 18 (all): rtl/dme_rec.sv:388: u_rec.fetch_row[7]
+            stuck at 1
+            note: survivor 20 (all): rtl/dme_regs.sv:693: bit 7 of a constant
+            inverted in 'if (rst) begin', in the logic of u_regs.core_width
+    SIGNOFF PASS dme-base: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+Setup slack fell from +53.8 ps because the fill skid buffer's load enables
+now also depend on the held ``sof`` beat. Hold rose from +4.8 ps with the
+repair after detailed routing.
+
+The two surviving mutants cannot be caught by any test, as far as we can
+see by reading the RTL, and we list them as weaknesses rather than as
+misses of the testbench:
+
+- Survivor 18 forces bit 7 of ``fetch_row`` in ``dme_rec`` to 1, which
+  only changes ``new_block``, the test that the block named by
+  ``next_*`` differs from the one last fetched. The fetch state machine
+  is idle only after ``blk_start`` or ``frame_go``, and by then
+  ``next_col`` (or, at a row end, ``next_row``) has already moved, except
+  after the frame's last block, when ``next_valid`` is low. So
+  ``new_block`` is always true where it is read, and the term is
+  redundant. A run of the workload, stalls, letterbox and bursty cases on
+  the mutated RTL gave the same outputs and 12.00 cycles per block.
+- Survivor 20 changes the reset value of the core's copy of the frame
+  width. The core takes every value from the initial transfer before its
+  first frame and reads the width only in a frame, so no reset value of
+  it is ever used.
