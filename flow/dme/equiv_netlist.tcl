@@ -11,12 +11,33 @@ foreach master $macro_masters {
 read_db $::env(STAGE_DB)
 
 # The scan outputs are tied low in the RTL and carry the chains here, so neither side keeps them.
-# Their buffers, which feed nothing else, go with them.
+# The buffers that drove only them go with them, stage by stage back from the port. Repair may have
+# made a scan-out buffer drive functional loads too, so a buffer goes only once nothing reads it.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   if {[string match {scan_out*} [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
 }
-foreach inst [$block getInsts] {
-  if {[string match {scan_out_buf_*} [$inst getName]]} { odb::dbInst_destroy $inst }
+proc unread_buffers {block} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set read 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} { set read 1 }
+    }
+    if {!$read} { lappend found $inst }
+  }
+  return $found
 }
+set removed 0
+while {[llength [set dangling [unread_buffers $block]]]} {
+  foreach inst $dangling {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "equiv netlist: $removed buffers that fed only the scan outputs removed"
 write_verilog -remove_cells $tap_master $::env(NETLIST_OUT)
