@@ -125,29 +125,34 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 # Hand-off views: GDS, netlist, SPEF, abstract, constraints by mode and Liberty at both corners.
 # The Liberty views come from a copy of the constraints without the ports' driving cell, which
 # would otherwise enter every arc of the view once more at the chip level.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_SPEF=$(BUILD)/6_final.spef STAGE_DB=$(BUILD)/6_final.odb \
-  REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/handoff.tcl
+# $(call handoff_views,folder,layout files without suffix,settings for the layout tool)
+define handoff_views
+@mkdir -p $(1)/views_sdc
+sed '/set_driving_cell/d' constraints/dme_common.sdc > $(1)/views_sdc/dme_common.sdc
+cp constraints/dme_func.sdc $(1)/views_sdc/dme_func.sdc
+$(call timed,handoff_lef,HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_SDC=constraints/dme_func.sdc \
+  $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_sdc_func,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_func.sdc HANDOFF_CORNER=ss \
+  HANDOFF_SDC=constraints/dme_func.sdc $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_sdc_shift,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_shift.sdc HANDOFF_CORNER=ss \
+  HANDOFF_SDC=constraints/dme_shift.sdc $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_lib_ss,HANDOFF_VIEW=timing HANDOFF_CORNER=ss HANDOFF_SDC=$(1)/views_sdc/dme_func.sdc \
+  $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_lib_ff,HANDOFF_VIEW=timing HANDOFF_CORNER=ff HANDOFF_SDC=$(1)/views_sdc/dme_func.sdc \
+  $(call handoff_run,$(1),$(2),$(3)))
+cp $(2).gds $(1)/dme.gds
+cp $(2).v $(1)/dme.v
+cp $(2).spef $(1)/dme.spef
+@for view in dme.gds dme.v dme.spef dme.lef dme_func.sdc dme_shift.sdc dme_ss.lib dme_ff.lib; do \
+  test -s $(1)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
+@ls -l $(1)
+endef
+handoff_run = $(3) HANDOFF_DIR=$(1) HANDOFF_SPEF=$(2).spef STAGE_DB=$(2).odb REPORTS=$(REPORTS) RESULTS=$(BUILD) \
+  $(PNR) $(FLOW)/handoff.tcl
 
+HANDOFF := $(BUILD)/handoff
 handoff: $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)/views_sdc
-	sed '/set_driving_cell/d' constraints/dme_common.sdc > $(HANDOFF)/views_sdc/dme_common.sdc
-	cp constraints/dme_func.sdc $(HANDOFF)/views_sdc/dme_func.sdc
-	$(call timed,handoff_lef,HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_SDC=constraints/dme_func.sdc $(HANDOFF_RUN))
-	$(call timed,handoff_sdc_func,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_func.sdc HANDOFF_CORNER=ss \
-	  HANDOFF_SDC=constraints/dme_func.sdc $(HANDOFF_RUN))
-	$(call timed,handoff_sdc_shift,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_shift.sdc HANDOFF_CORNER=ss \
-	  HANDOFF_SDC=constraints/dme_shift.sdc $(HANDOFF_RUN))
-	$(call timed,handoff_lib_ss,HANDOFF_VIEW=timing HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF)/views_sdc/dme_func.sdc \
-	  $(HANDOFF_RUN))
-	$(call timed,handoff_lib_ff,HANDOFF_VIEW=timing HANDOFF_CORNER=ff HANDOFF_SDC=$(HANDOFF)/views_sdc/dme_func.sdc \
-	  $(HANDOFF_RUN))
-	cp $(BUILD)/6_final.gds $(HANDOFF)/dme.gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/dme.v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/dme.spef
-	@for view in dme.gds dme.v dme.spef dme.lef dme_func.sdc dme_shift.sdc dme_ss.lib dme_ff.lib; do \
-	  test -s $(HANDOFF)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
-	@ls -l $(HANDOFF)
+	$(call handoff_views,$(HANDOFF),$(BUILD)/6_final,)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -342,5 +347,103 @@ ci: model-check function-check ci-flow check-cells check-cells-selftest equiv eq
 SIGNOFF_THREADS := 10
 signoff: handoff check-floorplan check-cells scan-sim xcheck
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
+	$(MAKE) signoff-eco
 
-.PHONY: signoff
+# The ECO on the signed-off base, its own checks, its hand-off views and its whole sign-off
+signoff-eco: kit-update kit-update-selftest eco-check-cells eco-check-cells-selftest eco-handoff
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_THREADS) --record
+
+.PHONY: signoff signoff-eco
+
+# Kit update and the ECO that closes the signed-off base on it
+#
+# The kit update is a run-time copy of the platform with the banned cells dont_use in every Liberty
+# file and M1 to M7 wire capacitance raised by 10%. The ECO stages read the copy through FLOW_HOME,
+# so the base's own layout scripts serve them unchanged. The base database is taken as a plain file:
+# the ECO never asks make to rebuild it.
+KIT_UPDATE := build/kit_update
+KIT_COPY := $(KIT_UPDATE)/platforms/asap7
+KIT_UPDATE_ARGS := --kit $(KIT) --out $(KIT_COPY) --scale 1.10 --layers M1-M7
+ECO_BASE ?= $(BUILD)/6_final.odb
+ECO ?= build/eco
+ECO_REPORTS := $(ECO)/reports
+ECO_FLOW := flow/eco
+ECO_SETUP := $(SETUP) $(FLOW)/timing.tcl $(ECO_FLOW)/eco.tcl tools/tools.mk
+ECO_PNR = FLOW_HOME=$(abspath $(KIT_UPDATE)) REPORTS=$(ECO_REPORTS) RESULTS=$(ECO) $(PNR)
+COPY_LEFS := $(foreach vt,$(VTS),$(KIT_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+$(KIT_UPDATE)/kit.stamp: FORCE
+	$(call stamp,$(ECO_FLOW)/kit_update.py,$(KIT_UPDATE_ARGS))
+
+$(KIT_COPY)/banned_cells.txt: $(KIT_UPDATE)/kit.stamp
+	python3 $(ECO_FLOW)/kit_update.py $(KIT_UPDATE_ARGS) --jobs $(THREADS)
+
+kit-update: $(KIT_COPY)/banned_cells.txt
+	python3 $(ECO_FLOW)/kit_update.py $(KIT_UPDATE_ARGS) --check --jobs $(THREADS) | tee $(KIT_UPDATE)/check.txt
+
+# The installed kit, taken as the copy, must fail the check.
+kit-update-selftest: $(KIT_COPY)/banned_cells.txt
+	$(call expect_fail,kit_update,python3 $(ECO_FLOW)/kit_update.py --kit $(KIT) --out $(KIT) --check,is not dont_use)
+
+# Replacement of the banned cells, legalized with every other cell locked
+$(ECO)/replace.stamp: $(KIT_COPY)/banned_cells.txt FORCE
+	@test -f $(ECO_BASE) || { echo "eco: no base database $(ECO_BASE)"; exit 1; }
+	$(call stamp,$(ECO_BASE) $(KIT_UPDATE)/kit.stamp $(KIT_COPY)/banned_cells.txt $(ECO_FLOW)/recipes.py \
+	  $(ECO_FLOW)/replace.tcl $(ECO_SETUP),$(THREADS))
+
+$(ECO)/7_1_replace.odb: $(ECO)/replace.stamp
+	python3 $(ECO_FLOW)/recipes.py --lef $(COPY_LEFS) --banned $(KIT_COPY)/banned_cells.txt --out $(ECO)/recipes.tcl
+	$(call timed,eco_replace,STAGE_DB=$(ECO_BASE) RECIPES=$(ECO)/recipes.tcl $(ECO_PNR) $(ECO_FLOW)/replace.tcl)
+
+# Repair of setup, hold and the electrical limits on the new wire capacitance
+$(ECO)/repair.stamp: $(ECO)/7_1_replace.odb FORCE
+	$(call stamp,$(ECO)/7_1_replace.odb $(ECO_FLOW)/repair.tcl $(ECO_SETUP),$(THREADS))
+
+$(ECO)/7_2_repair.odb: $(ECO)/repair.stamp
+	$(call timed,eco_repair,STAGE_DB=$(ECO)/7_1_replace.odb $(ECO_PNR) $(ECO_FLOW)/repair.tcl)
+
+# Detailed route of the changed nets, and timing on extracted wires
+$(ECO)/route.stamp: $(ECO)/7_2_repair.odb FORCE
+	$(call stamp,$(ECO)/7_2_repair.odb $(ECO_FLOW)/route.tcl $(ECO_SETUP),$(THREADS))
+
+$(ECO)/7_3_route.odb: $(ECO)/route.stamp
+	$(call timed,eco_route,STAGE_DB=$(ECO)/7_2_repair.odb $(ECO_PNR) $(ECO_FLOW)/route.tcl)
+
+# Last repair on the extracted wires, its route, fill, the ECO's database, DEF, netlist and SPEF
+$(ECO)/finish.stamp: $(ECO)/7_3_route.odb FORCE
+	$(call stamp,$(ECO)/7_3_route.odb $(ECO)/7_3_route.spef $(ECO_FLOW)/finish.tcl $(ECO_SETUP),$(THREADS))
+
+$(ECO)/eco_final.odb: $(ECO)/finish.stamp
+	$(call timed,eco_finish,STAGE_DB=$(ECO)/7_3_route.odb STAGE_SPEF=$(ECO)/7_3_route.spef $(ECO_PNR) \
+	  $(ECO_FLOW)/finish.tcl)
+
+$(ECO)/gds.stamp: $(ECO)/eco_final.odb FORCE
+	$(call stamp,$(ECO)/eco_final.def $(FLOW)/stream.py,$(KIT))
+
+$(ECO)/eco_final.gds: $(ECO)/gds.stamp
+	$(call timed,eco_gds,STREAM_DEF=$(ECO)/eco_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
+	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
+
+$(ECO)/7_1_replace.odb $(ECO)/7_2_repair.odb $(ECO)/7_3_route.odb $(ECO)/eco_final.odb $(ECO)/eco_final.gds: \
+  LOGS := $(ECO)/logs
+
+eco: $(ECO)/eco_final.gds
+
+# No banned cell may remain in the ECO; the same check must fail on the base.
+ECO_BASE_DEF ?= $(ECO_BASE:.odb=.def)
+eco-check-cells: $(ECO)/eco_final.gds
+	$(call CHECK_CELLS,$(ECO)/eco_final.def,$(ECO_REPORTS)/eco_cells.txt) --max-banned 0
+
+eco-check-cells-selftest: $(ECO)/eco_final.gds
+	@test -f $(ECO_BASE_DEF) || { echo "eco: no base DEF $(ECO_BASE_DEF)"; exit 1; }
+	$(call expect_fail,eco_base_cells,$(call CHECK_CELLS,$(ECO_BASE_DEF),$(ECO)/selftest/base_cells.txt) --max-banned 0,banned cells)
+
+kit-update-selftest eco-check-cells-selftest: SELFTEST := $(ECO)/selftest
+
+# Hand-off views of the ECO database, read with the updated kit
+eco-handoff: $(ECO)/eco_final.gds
+	$(call handoff_views,$(ECO)/handoff,$(ECO)/eco_final,FLOW_HOME=$(abspath $(KIT_UPDATE)))
+
+eco-handoff: LOGS := $(ECO)/logs
+
+.PHONY: kit-update kit-update-selftest eco eco-check-cells eco-check-cells-selftest eco-handoff
