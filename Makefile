@@ -416,6 +416,8 @@ $(ECO)/finish.stamp: $(ECO)/7_3_route.odb FORCE
 $(ECO)/eco_final.odb: $(ECO)/finish.stamp
 	$(call timed,eco_finish,STAGE_DB=$(ECO)/7_3_route.odb STAGE_SPEF=$(ECO)/7_3_route.spef $(ECO_PNR) \
 	  $(ECO_FLOW)/finish.tcl)
+	PICTURE_DEF=$(ECO)/eco_final.def PICTURE=$(ECO_REPORTS)/eco_route.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit $(FLOW)/picture.tcl > $(ECO)/logs/eco_picture.log 2>&1
 
 $(ECO)/gds.stamp: $(ECO)/eco_final.odb FORCE
 	$(call stamp,$(ECO)/eco_final.def $(FLOW)/stream.py,$(KIT))

@@ -509,11 +509,26 @@ the kit under build/. It marks the banned cells dont_use in every Liberty
 file and scales the M1 to M7 capacitance per unit length by 1.10 in the
 extraction rules and the flow's wire values. Banned are all cells with a
 drive below 1 (xp2, xp25, xp33, xp5, xp67, xp75) and all AND-OR and
-OR-AND cells with five or more inputs, in every Vt. The ECO starts from
-the signed-off base database, replaces each banned instance, legalizes
-with all other cells fixed, reroutes incrementally and repairs timing.
-The base flow's placement report counts the banned cells from the first
-run on.
+OR-AND cells with five or more inputs, in every Vt. The base flow already
+keeps every fractional-drive cell out, so the cells to replace are the
+AND-OR and OR-AND cells of five or more inputs, about a fifth of the
+base's cells (mostly AO32x1). The base flow's placement report counts them
+from the first run on.
+
+The ECO starts from the signed-off base database and never moves or
+removes a cell of the base. Each banned cell is rebuilt from allowed cells
+of the same function: the groups of the old cell that the new output cell
+cannot take are folded first by an AND (for AO and AOI) or an OR (for OA
+and OAI), so that AO32 becomes AO21 fed by AND3, and AO221 an OR3 fed by
+two AND2. The output cell keeps the old cell's name, place and
+orientation and is never wider than it, and the new first-level cells go
+into the gaps next to it with every other cell locked. Then the ECO
+repairs setup, hold and the electrical limits on the new capacitance,
+sizing and buffering only its own cells, routes the nets whose pins
+changed, repairs hold once more on the extracted wires and fills the
+rows. Ports, pins, outline, clock tree, placement of the base and the
+grid on M8 and M9 stay as signed off, which the ECO's sign-off checks
+against the base.
 
 RTL freeze
 ----------

@@ -213,8 +213,29 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,302 (55.0% with taps and macros)
      - `signoff`_
+   * - E1
+     - a47b94c, on R5
+     - kit-update ECO: replace, repair, route, fill, GDS
+     - +38.5 (extracted, updated rules)
+     - 0
+     - +13.3 (FF)
+     - 
+     - 0
+     - 57.2% with taps and macros, 0 banned cells
+     - `eco`_
+   * - EF1
+     - a47b94c, on R5
+     - whole sign-off of the ECO: PASS
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 
+     - 0
+     - 9,215 (57.2% with taps and macros)
+     - `eco`_
 
 .. _review2: review2.rst
+.. _eco: eco.rst
 .. _trial_placement: trial_placement.rst
 .. _signoff: signoff.rst
 .. _route: route.rst

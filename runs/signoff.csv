@@ -14,3 +14,18 @@ dme-base,setup_slack_ns,0.034233
 dme-base,synth_cells,42574
 dme-base,timed_endpoints,44281
 dme-base,wire_length_um,472995
+dme-eco,bench_block_cycles,12
+dme-eco,cell_area_um2,9214.71
+dme-eco,core_area_um2,42229.7
+dme-eco,die_area_um2,44050.3
+dme-eco,die_aspect,1.40073
+dme-eco,excepted_endpoints,740
+dme-eco,exceptions,10
+dme-eco,hold_slack_ns,0.012867
+dme-eco,max_delays_ns,1.1223
+dme-eco,period_ns,1.1223
+dme-eco,power_mw,85.0969
+dme-eco,setup_slack_ns,0.046778
+dme-eco,synth_cells,42574
+dme-eco,timed_endpoints,44281
+dme-eco,wire_length_um,509730
