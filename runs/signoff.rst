@@ -163,3 +163,8 @@ misses of the testbench:
   width. The core takes every value from the initial transfer before its
   first frame and reads the width only in a frame, so no reset value of
   it is ever used.
+
+``make signoff`` on commit e89587d then ran both variants in one command,
+with the project's own checks and the hand-off views of both databases.
+It gave SIGNOFF PASS for the base and for the ECO again, with the same
+figures as F3 and EF1, so ``runs/signoff.csv`` did not change.
