@@ -96,3 +96,10 @@ output_ns = [0.0, 5.0]
 [[goal]]
 figure = "bench_block_cycles"
 max = 12.0
+
+# Outline, fixed at RTL freeze: the die that 53% utilization at the
+# floorplan gives the frozen RTL, 177.336 x 248.400 um (1.4:1, long edges
+# west and east).
+[[goal]]
+figure = "die_area_um2"
+max = 44060.0
