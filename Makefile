@@ -344,14 +344,18 @@ ci: model-check function-check ci-flow check-cells check-cells-selftest equiv eq
 
 # Whole sign-off from a clean checkout: the layout to GDS and its hand-off views, the project's own
 # checks, and the sign-off command on every check, with its figures recorded under runs/
+# make signoff RELEASE=1 adds the sign-off command's release bars, under which nothing may be open.
 SIGNOFF_THREADS := 10
+RELEASE :=
+SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) --record $(if $(RELEASE),--release)
 signoff: handoff check-floorplan check-cells scan-sim xcheck
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --record
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
 
-# The ECO on the signed-off base, its own checks, its hand-off views and its whole sign-off
-signoff-eco: kit-update kit-update-selftest eco-check-cells eco-check-cells-selftest eco-handoff
-	signoff run $(SIGNOFF_CONFIG) -D variant=eco -j $(SIGNOFF_THREADS) --record
+# The ECO on the signed-off base, its own checks, its hand-off views, the figures of the integration
+# notes and its whole sign-off
+signoff-eco: kit-update kit-update-selftest eco-check-cells eco-check-cells-selftest eco-handoff eco-figures
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-eco
 
@@ -448,4 +452,19 @@ eco-handoff: $(ECO)/eco_final.gds
 
 eco-handoff: LOGS := $(ECO)/logs
 
-.PHONY: kit-update kit-update-selftest eco eco-check-cells eco-check-cells-selftest eco-handoff
+# Figures of the integration notes from the routed ECO database: clock insertion, SRAM advance and
+# port slack, one corner and one mode a session, with the updated kit
+ECO_FIGURES := $(ECO)/figures
+eco_figures_run = $(call timed,figures_$(1)_$(2),FLOW_HOME=$(abspath $(KIT_UPDATE)) FIGURES_CORNER=$(1) \
+  FIGURES_MODE=$(2) FIGURES_REPORT=$(ECO_FIGURES)/$(1)_$(2).txt FIGURES_SPEF=$(ECO)/eco_final.spef \
+  STAGE_DB=$(ECO)/eco_final.odb REPORTS=$(ECO_REPORTS) RESULTS=$(ECO) $(PNR) $(FLOW)/integration.tcl)
+eco-figures: $(ECO)/eco_final.gds
+	@mkdir -p $(ECO_FIGURES)
+	$(call eco_figures_run,ss,func)
+	$(call eco_figures_run,ff,func)
+	$(call eco_figures_run,ss,shift)
+	$(call eco_figures_run,ff,shift)
+
+eco-figures: LOGS := $(ECO)/logs
+
+.PHONY: kit-update kit-update-selftest eco eco-check-cells eco-check-cells-selftest eco-handoff eco-figures
