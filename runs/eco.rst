@@ -96,7 +96,10 @@ setup slack                 +46.8 ps (SS, ``pr_valid`` into a record
 hold slack                  +12.9 ps (FF, a scan input in the pan unit)
 cells added / moved / gone  14,945 / 0 / 0 (10,068 resized in place)
 placed cells                66,319, 9,215 um2; 57.2% with taps and macros
-power on the workload       85.1 mW (SRAMs 60.8 mW, leakage 1.4 mW)
+power on the workload       85.1 mW at TT: standard cells 24.3 mW,
+                            SRAMs 28.8 mW from their Liberty views
+                            (leakage 1.4 mW of it) and 32.0 mW of the
+                            specification's estimate
 static IR drop              2.09% (14.6 mV; limit 3%)
 router violations, DRC      0, 0 (45,890 stock markers)
 banned cells                0 (``make eco-check-cells``; 10,068 in the base)

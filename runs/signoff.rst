@@ -77,7 +77,8 @@ port skew                   10.7 ps
 clock slew at registers     27.3 ps (typical; limit 60)
 logic cells synthesized     41,802 (limit 150,000)
 placed cells                49,538, 8,067 um2; 54.8% with taps and macros
-power on the workload       83.0 mW (SRAMs 60.7 mW, leakage 1.4 mW)
+power on the workload       83.0 mW at TT (SRAMs 60.7 mW, of which
+                            32.0 mW the specification's estimate)
 static IR drop              2.06% (14.4 mV; limit 3%)
 router violations, DRC      0, 0 (43,313 stock markers)
 coverage                    99.6% of lines, 99.2% of branches
@@ -97,8 +98,11 @@ Sample lines of the report::
     rebuilt, levels, faults, record
 
 The SRAMs are fakeram macros with typical-only timing views, so paths
-through them carry a 10% derate and are estimates, and their power is the
-specification's estimate of 3 mW (256 x 128) and 2 mW (256 x 64) each.
+through them carry a 10% derate and are estimates. Their power is an
+estimate too: sign-off's power check adds the specification's estimate of
+3 mW (256 x 128) and 2 mW (256 x 64) for each SRAM, 32.0 mW in all, to
+the power that their Liberty views give on the workload, and the IR check
+runs at that total.
 
 Run F3: the new RTL
 -------------------
@@ -120,7 +124,10 @@ port skew                   10.0 ps
 clock slew at registers     28.8 ps (typical; limit 60)
 logic cells synthesized     42,512 (limit 150,000)
 placed cells                51,374, 8,302 um2; 55.0% with taps and macros
-power on the workload       83.2 mW (SRAMs 60.7 mW, leakage 1.4 mW)
+power on the workload       83.2 mW at TT: standard cells 22.5 mW,
+                            SRAMs 28.7 mW from their Liberty views
+                            (leakage 1.4 mW of it) and 32.0 mW of the
+                            specification's estimate
 static IR drop              1.89% (13.3 mV; limit 3%)
 router violations, DRC      0, 0 (42,487 stock markers)
 coverage                    99.6% of lines, 99.3% of branches

@@ -1,0 +1,488 @@
+dme integration notes
+=====================
+
+These notes are for the team that puts ``dme`` into the chip. They
+describe the hand-off views of release 1.0 and what the chip level must
+provide and balance. Ports, streams, registers and resets are specified
+in the dme interface document, and the design in the dme specification.
+Each figure names the run that made it. Runs V1 (base) and VE1 (ECO) are
+the release sign-off runs of ``runs/release.rst``. ``make eco-figures`` wrote
+the clock and port tables in run VE1 from the routed ECO database, with
+one corner and one mode loaded in each session of the timer.
+
+Hand-off set
+------------
+
+Two routed databases of the same RTL (frozen at commit c9513ee) are
+signed off:
+
+- the ECO database, on the updated kit (banned cells replaced, M1 to M7
+  capacitance 10% up). **This is the one to integrate.** Its views are
+  written by ``make eco-handoff`` into ``build/eco/handoff``, with the
+  updated kit's copy under ``build/kit_update``;
+- the base database, on the installed kit, kept for reference. Its views
+  are written by ``make handoff`` into ``build/flow/handoff``.
+
+``make signoff`` builds both databases from a clean checkout and writes
+both sets. The two sets hold the same files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - file
+     - content
+     - corner, mode
+   * - ``dme.gds``
+     - layout, the kit's cell layouts placed as instances; the SRAMs are
+       empty cells of their LEF names, to be replaced by the memory
+       layouts at the chip level
+     - 
+   * - ``dme.lef``
+     - abstract: outline, signal pins, supply pins on M9, obstructions
+     - 
+   * - ``dme.v``
+     - routed netlist, scan stitched, without taps, decap and filler
+     - 
+   * - ``dme.spef``
+     - parasitics of every routed net, extracted with the kit's rules (the
+       updated rules for the ECO); ASAP7 has one set of rules, which
+       serves every corner
+     - all corners
+   * - ``dme_func.sdc``, ``dme_shift.sdc``
+     - the block's constraints as the timer holds them after the clock
+       tree: clocks, case analysis, port budgets with their reference
+       register, exceptions
+     - func, shift
+   * - ``dme_ss.lib``, ``dme_ff.lib``
+     - timing views: setup, hold and clock-to-output arcs at the ports,
+       and the clock-tree insertion of ``clk`` and ``apb_pclk``
+     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode
+
+Each Liberty view is written in a timer session with only its own corner
+loaded, because with several corners loaded the fast view would take the
+slow corner's delays. The views are written from a copy of the
+constraints without the ports' driving cell, which would otherwise be
+counted into every arc and counted again by the chip's own drivers. There
+is no typical-corner view and no view of the shift mode: the chip times
+shift with the netlist, the SPEF and ``dme_shift.sdc``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func mode
+     - shift mode
+   * - ``clk``
+     - ``clk`` (south edge)
+     - 1.1223 ns (891 MHz)
+     - 10 ns
+   * - ``pclk``
+     - ``apb_pclk`` (south edge)
+     - 10 ns (100 MHz)
+     - 10 ns
+
+The two clocks are unrelated. Every crossing between them inside the
+block is bounded by one ``clk`` period, with no hold check, so the chip
+needs no relation between them. The uncertainty in the block's sign-off
+is 34 ps for setup and 8 ps for hold.
+
+Insertion delay from the clock port to the registers' clock pins in the
+routed ECO database on the updated kit (run VE1, ``make eco-figures``),
+midway between the early and the late arrival, clock gates and SRAMs
+left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - ``clk``, SS
+     - 259.4
+     - 268.9
+     - 281.9
+     - 22.5
+   * - ``clk``, FF
+     - 161.0
+     - 169.7
+     - 179.9
+     - 18.9
+   * - ``pclk``, SS
+     - 140.8
+     - 145.8
+     - 149.7
+     - 8.9
+   * - ``pclk``, FF
+     - 85.3
+     - 89.9
+     - 95.7
+     - 10.4
+
+The sign-off command's own timing of the same database, on its own
+extraction, gives mean ``clk`` arrivals of 271.8 ps at SS and 171.9 ps at
+FF, and ``pclk`` arrivals of 148.9 and 92.3 ps (run VE1), 2 to 3 ps later
+than the table.
+
+SRAM clock advance. Every SRAM input needs 50 ps of hold (55 ps with the
+derate on its typical-only view), and the block meets it by clocking each
+SRAM ahead of the registers rather than with delay cells. In run VE1 the
+eleven SRAM clock pins are 103.0 to 131.5 ps ahead of the ``clk``
+registers' mean at SS and 56.3 to 74.4 ps ahead at FF (the design rule is
+at least 50 ps at FF). The advance lies inside the block and needs
+nothing from the chip, but it is why the earliest clock pin of the block
+is an SRAM's.
+
+What the chip balances against:
+
+- **Liberty views.** Every arc counts from the block's ``clk`` and
+  ``apb_pclk`` pins, with the block's own tree inside it. The views carry
+  the tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+  clock pin, indexed by the input transition. For ``clk`` in the ECO's
+  views (run VE1), at the smallest transition: 125.2 ps (min, the
+  earliest SRAM with the early derate) and 281.4 ps (max, the latest
+  register with the late derate) at SS, and 88.7 and 180.5 ps at FF. A
+  chip tree that balances ``clk`` at the block's pin against its other
+  sinks with that insertion (a mean of about 269 ps at SS and 170 ps at
+  FF) keeps the block's registers in step with the chip's.
+- **Abstract.** The LEF carries no timing. Give the chip's tree builder
+  the insertion delay of each clock pin from the Liberty view or from the
+  table above; balancing to the pin with no insertion would clock the
+  block's registers about 270 ps late at SS.
+- Hold at the chip level comes from the views. Extracted block-internal
+  hold has at least 12.9 ps of slack at FF (run VE1); flat timing across
+  a hierarchy can read a few ps worse than the block alone, so the chip
+  should keep that margin.
+
+Port timing
+-----------
+
+Each port budget is the delay that the chip may spend outside the block,
+counted from a reference point inside it: the mean clock arrival at the
+block's registers. In the SDC that is the clock with ``-reference_pin``
+on the register whose arrival lies nearest the mean. So an input budget
+of 450 ps means that the chip's path from its launching register's clock
+edge to the block's pin may take 450 ps, measured against a clock that
+reaches the chip's register when it reaches the block's average register.
+Sign-off holds the registers on port paths to within 30 ps of the mean
+(its clocks check; their spread, the port skew, is 10.0 ps in run V1 and
+13.5 ps in run VE1), and each output leaves a flip-flop with at most a
+buffer behind it.
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_L``, and every
+output to load 10 fF. Every minimum budget is 0 ps, so the chip may
+arrive at the block's pin at the reference edge itself; the block holds
+its own inputs (the hold buffers at the ports are inside it).
+
+The slack below is the flow's timer on the flow's extraction of the ECO
+database, one corner a session. Sign-off's own worst slack of the whole
+block, on its own extraction, is +46.8 ps of setup at SS (from
+``pr_valid`` into a record register) and +12.9 ps of hold at FF (inside
+the pan unit's scan chain) in run VE1. The flow's timer reads the input
+ports up to 7 ps worse (39.9 ps on the north inputs), so the table errs
+on the safe side.
+
+.. list-table:: Budgets signed off in the func mode, and the ECO's worst slack (run VE1)
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget in, out (ps)
+     - setup slack at SS, in / out (ps)
+     - hold slack at FF, in / out (ps)
+   * - west: ``wf_*``, ``cw_*``
+     - clk
+     - 450, 450
+     - 43.4 / 249.7
+     - 23.3 / 104.7
+   * - north: ``pr_*``, ``nr_*``
+     - clk
+     - 560, 560
+     - 39.9 / 166.4
+     - 28.9 / 41.7
+   * - east: ``dp_*``
+     - clk
+     - 730, 730
+     - 55.3 / 128.4
+     - 32.5 / 33.0
+   * - south: ``apb_*``
+     - pclk
+     - 5,000, 5,000
+     - 4,183.1 / 4,591.7
+     - 25.5 / 62.6
+   * - south: ``scan_in``, ``scan_out``, ``test_mode``
+     - clk (chain 15: pclk)
+     - half the period of their clock
+     - 238.4 / 152.7
+     - 23.2 / 40.1
+   * - ``rst_n``, ``apb_presetn``
+     - clk, pclk
+     - bounded at 1,122.3 ps, no hold check
+     - 637.6 / -
+     - -
+
+In the shift mode every port has a budget of 5,000 ps (half the 10 ns
+shift period) in and out, against ``clk`` or, for the APB ports and
+chain 15, ``pclk``. The worst setup slack there is over 3.9 ns at SS and
+the worst hold slack 23.2 ps at FF (run VE1). ``scan_en`` and
+``test_mode`` are held by case analysis in each mode, so they have no
+timed path in either.
+
+The ready input on the east edge. ``dp_ready`` comes from the view
+renderer, across the die, so its budget is the largest, 730 ps. Inside the
+block it passes three hold buffers and four more cells to the load
+enables of the ``dp_*`` output registers. In run VE1 that path keeps
+55.3 ps of setup slack at SS: 730 ps outside and 236 ps inside, after the
+reference register's late clock arrival (296 ps), against the output
+register's early arrival (245 ps) one period later, less 16 ps of setup
+and 34 ps of uncertainty. A renderer
+whose ready arrives later than 730 ps after the reference edge needs a
+register stage at the chip level; the interface allows one, since
+``dp_valid`` waits for ``dp_ready`` (see the flow-control cases in the
+dme interface).
+
+Power
+-----
+
+Supplies: ``VDD`` (0.7 V typical; 0.63 V at SS, 0.77 V at FF) and ``VSS``.
+The block's supply pins are vertical M9 straps 1.6 um wide over the whole
+height of the block, in the abstract and in the GDS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - M9 strap centres, x (um)
+     - M8 strap centres, y (um)
+   * - ``VDD``
+     - 9.36, 52.56, 95.76, 138.96
+     - 7.36 + 21.6 k, k = 0 to 11 (7.36 to 244.96)
+   * - ``VSS``
+     - 6.16, 49.36, 92.56, 135.76
+     - 4.16 + 21.6 k, k = 0 to 11 (4.16 to 241.76)
+
+The M9 straps repeat every 43.2 um, VSS 3.2 um west of VDD; they reach the
+south and north edges. The M8 straps (1.6 um wide, horizontal, every
+21.6 um) run from x = 2.9 to 154.6 um (VSS) and 4.0 to 155.7 um (VDD), and
+are block-internal: the abstract covers M8 with an obstruction. Below
+them lie M7 straps every 21.6 um, M6 and M5 straps every 5.4 um, and the
+M1 and M2 rails. The chip feeds the block through the M9 straps from its
+own grid or bumps; they are the block's only supply pins.
+
+Static IR drop. Sign-off computes the block's own drop with ideal
+supplies on the M9 straps (each net fed over its 12 pin shapes on M9), at
+the power of the workload at the typical corner (TT, 0.7 V, 25 C),
+including the SRAM estimates below. The drop inside the block and the
+drop in the chip's grid up to the M9 straps add, against the limit of 3%
+of the supply per rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - block's drop, VDD
+     - block's drop, VSS
+     - left to the chip's grid (worse rail)
+   * - base (run V1)
+     - 1.89% (13.3 mV)
+     - 1.81% (12.7 mV)
+     - 1.11% (7.7 mV)
+   * - ECO (run VE1)
+     - 1.99% (13.9 mV)
+     - 2.09% (14.6 mV)
+     - 0.91% (6.4 mV)
+
+Power on the workload. Sign-off's power check runs the workload test of
+the testbench on the final netlist (``clk`` at 1.1223 ns, ``apb_pclk`` at
+10 ns), annotates every pin's activity, and computes the power at TT in
+the func mode with the extracted parasitics; glitches are not counted. For
+the base (run V1) that is 83.2 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+   * - standard cells, internal and switching (of it the clock tree 4.0)
+     - 22.5
+   * - standard cells, leakage
+     - 0.02
+   * - SRAMs as their Liberty views give them on the workload: internal
+       26.4, switching at their pins 0.9, leakage 1.4
+     - 28.7
+   * - SRAMs, the specification's estimate added by sign-off: 3 mW for
+       each of the ten 256 x 128 and 2 mW for the 256 x 64
+     - 32.0
+   * - total
+     - 83.2
+
+So the SRAM share, 60.7 mW, is the fakeram views' Liberty power plus
+32 mW of estimate. The fakeram views are not memory characterizations,
+and the estimate may overlap what they give, so the figure is an estimate
+and probably high; the chip's power budget should take the memory
+compiler's figures for the real macros. The ECO's 85.1 mW (run VE1) is
+made up the same way: standard cells 24.3 mW, the SRAMs' Liberty views
+28.8 mW and the estimate 32.0 mW. Its cells draw more than the base's
+because the replaced cells are two where they were one, on wires with
+10% more capacitance.
+
+Test
+----
+
+Scan is full: every flip-flop is an SDFH scan flip-flop, stitched by place
+into sixteen chains after the first global placement. The chains are the
+same in both databases (the ECO changes no flip-flop).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - polarity
+   * - 0 to 14 (``scan_in[14:0]``, ``scan_out[14:0]``)
+     - ``clk``
+     - 656
+     - not inverting
+   * - 15 (``scan_in[15]``, ``scan_out[15]``)
+     - ``apb_pclk``
+     - 367
+     - inverting
+
+SDFH has only an inverting output, so every stage inverts and a chain of
+odd length inverts the pattern. A load takes 656 shift cycles, set by the
+longest ``clk`` chain. ``build/flow/reports/scan_chains.txt`` lists each
+chain with its first and last flip-flop, and ``make scan-sim`` shifts all
+sixteen through the placed netlist.
+
+- ``scan_en`` = 1 selects the scan input of every flip-flop, opens every
+  clock gate (their test enable), and holds every SRAM's chip enable low,
+  so shifting writes no memory.
+- ``test_mode`` = 1 routes ``rst_n`` and ``apb_presetn`` past their
+  two-flop synchronizers straight to the resets of their domains, so that
+  the tester controls the reset.
+- Shift runs both clocks at up to 100 MHz (10 ns). The shift mode is signed
+  off with ``scan_en`` = 1 and ``test_mode`` = 1; in the func mode both
+  are 0. A capture mode (``scan_en`` = 0, ``test_mode`` = 1) is not
+  signed off: the func mode times the capture paths with ``test_mode`` =
+  0, and the direct reset paths of test mode are timed only in the shift
+  mode. A tester should capture at the shift frequency, or keep both
+  resets high while it captures at speed.
+- The functional flip-flops have synchronous resets. In test mode a low
+  ``rst_n`` resets the core's flip-flops at the next ``clk`` edge while
+  ``scan_en`` is 0; during shift, ``scan_en`` = 1 takes the scan input
+  whatever the reset.
+- Chain 15 holds the APB registers and is shifted on ``apb_pclk``; the
+  tester may run both clocks from one source in shift, since no chain
+  mixes clocks.
+
+Resets and the first cycles
+---------------------------
+
+``rst_n`` (core, ``clk``) and ``apb_presetn`` (APB, ``pclk``) are active
+low, asynchronous to their clocks, and synchronized inside in two stages.
+Both act through synchronous resets, so **each clock must run while its
+reset is low**: an internal reset starts and ends two or three cycles of
+its clock after the port. A low pulse that the synchronizer samples has
+its full effect, so a pulse longer than one period of the domain's clock
+(with the flip-flops' setup) always acts.
+
+- Power-up: the outputs are undefined until the internal reset has
+  started, so a source must offer no beat, and a sink must take no beat,
+  before the first reset of each domain has been released.
+- After ``rst_n``: every input ready and output valid is low from the
+  internal reset on. When it ends, the core keeps its register request
+  low for 64 ``clk`` cycles (about 72 ns) and until the APB side has
+  dropped any answer from before the reset, then fetches the committed
+  register values (about two ``pclk`` and two ``clk`` cycles each way)
+  and starts its first frame when ``CTRL.enable`` is set. A beat offered
+  in the first cycle after the reset waits until the core has started a
+  frame. The APB registers keep their values.
+- After ``apb_presetn``: ``apb_pready`` and ``apb_irq`` are low during the
+  reset; an access started in the first cycle after it waits until the
+  internal reset has released and any answer to the core has dropped (at
+  most four ``pclk`` cycles after the internal reset starts). The core
+  finishes its frame with the values it holds, and starts the next only
+  after the APB side is out of reset and has answered its register
+  transfer. It keeps its values until software writes the registers and
+  commits again.
+
+The crossing paths from each reset port to its synchronizer are bounded
+by one ``clk`` period (1,122.3 ps); the chip should bring each reset from
+a source on its own clock or through its own reset synchronizer.
+
+Routing blockages and pin layers
+--------------------------------
+
+The block uses every metal inside its outline: signals on M1 to M7
+(clocks on M4 to M7), and the power grid on M5 to M9. The abstract
+obstructs M1 to M9 over the whole outline (177.336 x 248.400 um), so the
+chip routes no signal over the block; its grid reaches the block only
+through the M9 supply pins.
+
+The 699 signal pins lie on the die edge, each 0.084 um deep on M4 or M5
+and 0.069 um on M6 or M7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers (pins)
+   * - west
+     - ``wf_*``, ``cw_*``
+     - M4 (248), M6 (150)
+   * - north
+     - ``pr_*``, ``nr_*``
+     - M5 (87), M7 (55)
+   * - east
+     - ``dp_*``
+     - M4 (26), M6 (13)
+   * - south
+     - ``apb_*``, ``scan_*``, ``test_mode``, ``clk``, ``rst_n``
+     - M5 (75), M7 (45)
+
+Limitations
+-----------
+
+- **SRAM views.** The eleven SRAMs are the kit's fakeram macros. Their
+  timing views are typical only, so every path through them carries a
+  10% derate in place of 5% and is an estimate; their power is the
+  specification's estimate added to what their views give (see Power).
+  The GDS holds them as empty cells.
+- **DRC.** ASAP7 has no sign-off deck; sign-off runs the flow's KLayout
+  deck on 90 of the die's 450 windows of 10 um and allows no marker
+  except in the 13 rules that the kit's stock blocks also break. In the
+  base (run V1) those markers are: V4.M5.AUX.2 9,920; V5.M6.AUX.2 8,267;
+  V7.M8.AUX.2 5,159; M1.S.2 4,911; LIG.S.4-5 4,656; V2.M3.AUX.2 4,351;
+  V6.M7.AUX.2 3,808; M4.S.5 927; M5.S.5 282; V0.S.1 104; LIG.LISD.S.7 60;
+  M4.S.3 28; M4.S.4 14; 42,487 in all. In the ECO (run VE1), in the
+  same 13 rules: V5.M6.AUX.2 10,500; V4.M5.AUX.2 9,950; V7.M8.AUX.2
+  5,264; M1.S.2 4,868; LIG.S.4-5 4,637; V2.M3.AUX.2 4,314; V6.M7.AUX.2
+  3,838; M4.S.5 1,853; M5.S.5 448; V0.S.1 104; LIG.LISD.S.7 60; M4.S.3
+  36; M4.S.4 18; 45,890 in all. Both counts are of the sampled windows
+  only.
+- **LVS** traces the GDS's metal and vias to every cell pin; no device is
+  extracted, since ASAP7 has no LVS deck, and the SRAMs are black boxes.
+- **Equivalence** of the routed netlist with the RTL is proved with
+  ``scan_en`` = 0 and without the scan outputs; sign-off's RTL check
+  rests 133 of 32,232 compare points of the base (run V1) on 20,000
+  random cycles rather than a proof.
+- **Two mutants survive** sign-off's mutation check, and by our reading
+  of the RTL no test can catch either: ``new_block`` in the record unit is
+  redundant where it is read, and the reset value of the core's copy of
+  the frame width is never used (``runs/signoff.rst``).
+- **Banned cells.** Sign-off computes no count of the cells that the kit
+  update bans; the project's own check (``make eco-check-cells``) finds
+  none in the ECO database, and its self-test finds 10,068 in the base.
+- **Power** leaves glitches out, since the workload's activity comes from
+  a run without cell delays.
+- **Views.** There is no Liberty view at the typical corner and none of
+  the shift mode, and no capture mode with ``test_mode`` = 1 is signed
+  off (see Test).
