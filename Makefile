@@ -344,10 +344,12 @@ ci: model-check function-check ci-flow check-cells check-cells-selftest equiv eq
 
 # Whole sign-off from a clean checkout: the layout to GDS and its hand-off views, the project's own
 # checks, and the sign-off command on every check, with its figures recorded under runs/
-# make signoff RELEASE=1 adds the sign-off command's release bars, under which nothing may be open.
+# make signoff RELEASE=1 runs the sign-off command with its release bars, under which nothing may be
+# open. A release compares its figures with the committed runs/signoff.csv, which the command will not
+# rewrite in the same run, so --record goes only with a run that is not a release.
 SIGNOFF_THREADS := 10
 RELEASE :=
-SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) --record $(if $(RELEASE),--release)
+SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record)
 signoff: handoff check-floorplan check-cells scan-sim xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
