@@ -233,9 +233,30 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 9,215 (57.2% with taps and macros)
      - `eco`_
+   * - V1
+     - 389de08, fresh clone
+     - release sign-off of the base: PASS
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `release`_
+   * - VE1
+     - 389de08, fresh clone
+     - release sign-off of the ECO: PASS
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 
+     - 0
+     - 9,215 (57.2% with taps and macros)
+     - `release`_
 
 .. _review2: review2.rst
 .. _eco: eco.rst
 .. _trial_placement: trial_placement.rst
 .. _signoff: signoff.rst
 .. _route: route.rst
+.. _release: release.rst

@@ -1,0 +1,114 @@
+Release sign-off
+================
+
+Release 1.0 was signed off from a fresh clone of commit 389de08 into an
+empty folder, with no ``build`` folder, as a new user would build it::
+
+  git clone <repository> dme && cd dme
+  make signoff RELEASE=1
+
+The command built the base layout to GDS and its hand-off views, ran the
+project's own floorplan, cell, scan-shift and four-state checks, ran
+``signoff run signoff/dme.toml -j 10 --release`` (run V1), then the kit
+update, the ECO, its cell checks and self-tests, its hand-off views and
+the integration figures, and ``signoff run signoff/dme.toml -D
+variant=eco -j 10 --release`` (run VE1).
+The whole command took 70 minutes on the 15-core machine (8 threads for
+the layout, 10 for each sign-off run).
+
+A first attempt, on commit d585e12, built the base and then stopped: the
+sign-off command refuses ``--record`` beside ``--release`` ("CI and
+releases compare figures with the record; write it in a run of your
+own"). A release compares its
+figures with the committed ``runs/signoff.csv`` instead, so commit 389de08
+passes ``--release`` alone when ``RELEASE=1`` is given, and ``--record``
+otherwise. The record check then compared every recorded figure of each
+variant with ``runs/signoff.csv``.
+
+Run V1: the base
+----------------
+
+``SIGNOFF PASS dme-base: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, in 30 minutes. The release bars leave nothing
+open, and ``record`` passed 17 of 17 items: every recorded figure equals
+the record of run F3.
+
+=========================== ============== ==============================
+figure                      README         run V1
+=========================== ============== ==============================
+setup slack (SS)            +34.2 ps       +34.2 ps (``wf_valid`` into a
+                                           fill skid entry)
+hold slack (FF)             +12.7 ps       +12.7 ps (a scan input in the
+                                           pan unit)
+static IR drop              1.89%          1.893% VDD (13.3 mV), 1.815%
+                                           VSS (12.7 mV)
+power on the workload, TT   83.2 mW        83.24 mW
+placed cells                51,374         51,374 (8,301.6 um2, 55.05%)
+die area                    44,050 um2     44,050.3 um2 (goal: at most
+                                           44,060)
+DRC, stock markers          0, 42,487      0, 42,487
+coverage                    99.6%, 99.3%   99.6% of lines, 99.3% of
+                                           branches
+mutants                     93% and 100%   93.3% of 30, 100% of 20
+throughput                  12 cycles      12 cycles per block
+=========================== ============== ==============================
+
+Sample lines of the report::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dme-base: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Run VE1: the ECO on the updated kit
+-----------------------------------
+
+``SIGNOFF PASS dme-eco: 30 passed; not applicable: antenna, rebuilt,
+levels, faults``, in 31 minutes, on the updated kit's Liberty and
+extraction rules. Before it, ``make eco-check-cells`` found no banned cell
+in the ECO's DEF, its self-test failed on the base's DEF as it should, and
+the kit copy's check and its self-test passed.
+
+=========================== ============== ==============================
+figure                      README         run VE1
+=========================== ============== ==============================
+setup slack (SS)            +46.8 ps       +46.8 ps (``pr_valid`` into a
+                                           record register)
+hold slack (FF)             +12.9 ps       +12.9 ps (a scan input in the
+                                           pan unit)
+static IR drop              2.09%          1.991% VDD (13.9 mV), 2.085%
+                                           VSS (14.6 mV)
+power on the workload, TT   85.1 mW        85.10 mW
+placed cells                66,319         66,319 (9,214.7 um2, 57.21%)
+cells moved, removed        0, 0           0, 0 (``frozen`` 8 of 8)
+DRC, stock markers          0, 45,890      0, 45,890
+banned cells                0              0 (the project's own check)
+SRAM clock advance at FF    56 to 74 ps    56.3 to 74.4 ps
+                                           (``make eco-figures``)
+=========================== ============== ==============================
+
+Sample lines of the report::
+
+    PASS  frozen       8 of 8 items passed, 314 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dme-eco: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+
+Every figure of both runs agrees with the README, so there is no finding
+to record. The base's and the ECO's reports list the same notes as runs
+F3 and EF1: paths through the SRAMs are estimates, the RTL check rests
+133 of 32,232 compare points on random cycles, the deck ran on 90 of the
+die's 450 windows, and the two known mutants survive.
+
+The same layout, bit for bit
+----------------------------
+
+This session's working tree had built both databases from the same layout
+inputs an hour earlier, and the integration notes were first read from
+it. The release clone's results equal those of that build: the base and
+ECO DEF files are identical, and so are the netlist, SPEF, LEF and both
+SDC and Liberty views of both hand-off sets, and the integration figures
+of ``make eco-figures``. The two GDS files of each set differ only in the
+dates in their library and structure headers (195 records each); with the
+dates blanked their SHA-256 digests are equal.
