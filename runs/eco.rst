@@ -100,7 +100,7 @@ power on the workload       85.1 mW at TT: standard cells 24.3 mW,
                             SRAMs 28.8 mW from their Liberty views
                             (leakage 1.4 mW of it) and 32.0 mW of the
                             specification's estimate
-static IR drop              2.09% (14.6 mV; limit 3%)
+static IR drop              2.09% (14.6 mV; limit 3%), at that power
 router violations, DRC      0, 0 (45,890 stock markers)
 banned cells                0 (``make eco-check-cells``; 10,068 in the base)
 =========================== ==========================================
