@@ -7,14 +7,26 @@ include tools/tools.mk
 
 THREADS := 8
 BUILD := build/flow
-REPORTS := $(BUILD)/reports
-LOGS := $(BUILD)/logs
 FLOW := flow/dme
 
 # Kit
 export FLOW_HOME ?= /opt/orfs/flow
-KIT := $(FLOW_HOME)/platforms/asap7
+INSTALLED_KIT := $(FLOW_HOME)/platforms/asap7
+KIT := $(INSTALLED_KIT)
+KIT_UPDATE := build/kit_update
 VTS := L R
+
+# A speed grade is a configuration of its own (make GRADE=dme_950 ...), which overrides the
+# variables above. Without one, the flow builds the release's base.
+GRADE :=
+GRADE_FILES :=
+OUTLINE :=
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+endif
+
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
 LIB_GROUPS := AO INVBUF OA SEQ SIMPLE
 MACROS := fakeram_256x128 fakeram_256x64
 CELL_LIBS := $(foreach vt,$(VTS),$(foreach group,$(LIB_GROUPS),\
@@ -28,7 +40,7 @@ DONT_USE := *xp*_ASAP7* *DFFHQx4* *DFFLQ* SDF* DHL* DLL*
 # Design
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC := constraints/dme_func.sdc constraints/dme_shift.sdc constraints/dme_common.sdc
-SETUP := $(FLOW)/settings.tcl $(FLOW)/setup.tcl $(FLOW)/scan.tcl
+SETUP := $(FLOW)/settings.tcl $(FLOW)/setup.tcl $(FLOW)/scan.tcl $(GRADE_FILES)
 
 # A stage runs again only when the content of its inputs changes: its stamp holds their hashes and
 # is rewritten only when they differ from the last run.
@@ -49,7 +61,7 @@ all: place
 
 # Synthesis
 $(BUILD)/synth.stamp: FORCE
-	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(FLOW)/units.py,$(RTL) $(DONT_USE) $(VTS) $(THREADS))
+	$(call stamp,$(RTL) $(SDC) tools/synth.tcl tools/tools.mk $(FLOW)/units.py $(GRADE_FILES),$(RTL) $(DONT_USE) $(VTS) $(THREADS))
 
 $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@test -n "$(RTL)" || { echo "no RTL in rtl/"; exit 1; }
@@ -64,12 +76,23 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	  --table $(REPORTS)/cells_by_unit.txt --syncs $(BUILD)/1_synth.syncs
 	cp $(BUILD)/synth/dme.v $@
 
+# Die, core and pins of an earlier layout, for a floorplan that must match it. The outline is read
+# afresh every time and replaced only when its content changes, since a rebuilt database that
+# holds the same outline need not redo the floorplan.
+ifneq ($(OUTLINE),)
+$(OUTLINE): FORCE
+	@test -f $(OUTLINE_DB) || { echo "floorplan: no layout $(OUTLINE_DB) to take the outline from"; exit 1; }
+	$(call timed,outline,STAGE_DB=$(OUTLINE_DB) OUTLINE_OUT=$@.new $(PNR) $(FLOW)/outline.tcl)
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endif
+
 # Floorplan, with the scan swap
-$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(SDC) $(SETUP) $(FLOW)/floorplan.tcl tools/tools.mk,$(THREADS))
+$(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v $(OUTLINE) FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(OUTLINE) $(SDC) $(SETUP) $(FLOW)/floorplan.tcl tools/tools.mk,$(THREADS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
-	$(call timed,floorplan,NETLIST=$(BUILD)/1_synth.v REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/floorplan.tcl)
+	$(call timed,floorplan,NETLIST=$(BUILD)/1_synth.v $(if $(OUTLINE),OUTLINE=$(OUTLINE)) REPORTS=$(REPORTS) \
+	  RESULTS=$(BUILD) $(PNR) $(FLOW)/floorplan.tcl)
 
 # Global placement, repair, scan stitch and detailed placement
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
@@ -232,7 +255,7 @@ equiv-selftest: equiv
 
 # Simulation checks, built under build/s. A run passes on exit 0 and its pass line, which a run
 # that ends early lacks. Its self-test must see the run fail and print the given message.
-SIM_BUILD := build/s
+SIM_BUILD := $(if $(GRADE),$(BUILD)/s,build/s)
 BAD := $(SIM_BUILD)/bad
 define sim_run
 @mkdir -p $(SIM_BUILD)
@@ -252,14 +275,19 @@ endef
 STDCELL := $(KIT)/verilog/stdcell
 CELL_MODELS := $(wildcard $(STDCELL)/asap7sc7p5t_*.v)
 LVT_MODELS := $(patsubst $(STDCELL)/%.v,$(SIM_BUILD)/cells/%_L.v,$(CELL_MODELS))
+LVT_MODELS += $(if $(filter SL,$(VTS)),$(patsubst $(STDCELL)/%.v,$(SIM_BUILD)/cells/%_SL.v,$(CELL_MODELS)))
 SCAN_REPORT := $(REPORTS)/scan_chains.txt
 SCAN_SIM = $(call SIM_GATES,dme_scan_tb,tb/dme_scan_tb.sv tb/scan_sram_models.sv $(1),$(CELL_MODELS) $(LVT_MODELS),+chains=$(2))
 
-# The kit models only the RVT cells. An LVT cell has the same function, so its model is the RVT
-# one renamed.
+# The kit models only the RVT cells. An LVT or SLVT cell has the same function, so its model is
+# the RVT one renamed.
 $(SIM_BUILD)/cells/%_L.v: $(STDCELL)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(SIM_BUILD)/cells/%_SL.v: $(STDCELL)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 scan-sim: $(BUILD)/3_2_place.odb $(LVT_MODELS)
 	@test -n "$(CELL_MODELS)" || { echo "scan-sim: no cell models in $(STDCELL)"; exit 1; }
@@ -301,7 +329,7 @@ xcheck-selftest:
 .PHONY: scan-sim scan-sim-selftest xcheck xcheck-selftest
 
 # Sign-off's early check of constraints and taps on the placed layout
-SIGNOFF_CONFIG := signoff/dme.toml
+SIGNOFF_CONFIG ?= signoff/dme.toml
 early: $(BUILD)/3_2_place.odb
 	$(call timed,early,signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_place.def)
 
@@ -353,6 +381,7 @@ SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record)
 signoff: handoff check-floorplan check-cells scan-sim xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
+	$(MAKE) signoff-grade
 
 # The ECO on the signed-off base, its own checks, its hand-off views, the figures of the integration
 # notes and its whole sign-off
@@ -367,9 +396,8 @@ signoff-eco: kit-update kit-update-selftest eco-check-cells eco-check-cells-self
 # file and M1 to M7 wire capacitance raised by 10%. The ECO stages read the copy through FLOW_HOME,
 # so the base's own layout scripts serve them unchanged. The base database is taken as a plain file:
 # the ECO never asks make to rebuild it.
-KIT_UPDATE := build/kit_update
 KIT_COPY := $(KIT_UPDATE)/platforms/asap7
-KIT_UPDATE_ARGS := --kit $(KIT) --out $(KIT_COPY) --scale 1.10 --layers M1-M7
+KIT_UPDATE_ARGS := --kit $(INSTALLED_KIT) --out $(KIT_COPY) --scale 1.10 --layers M1-M7
 ECO_BASE ?= $(BUILD)/6_final.odb
 ECO ?= build/eco
 ECO_REPORTS := $(ECO)/reports
@@ -389,7 +417,7 @@ kit-update: $(KIT_COPY)/banned_cells.txt
 
 # The installed kit, taken as the copy, must fail the check.
 kit-update-selftest: $(KIT_COPY)/banned_cells.txt
-	$(call expect_fail,kit_update,python3 $(ECO_FLOW)/kit_update.py --kit $(KIT) --out $(KIT) --check,is not dont_use)
+	$(call expect_fail,kit_update,python3 $(ECO_FLOW)/kit_update.py --kit $(INSTALLED_KIT) --out $(INSTALLED_KIT) --check,is not dont_use)
 
 # Replacement of the banned cells, legalized with every other cell locked
 $(ECO)/replace.stamp: $(KIT_COPY)/banned_cells.txt FORCE
@@ -470,3 +498,61 @@ eco-figures: $(ECO)/eco_final.gds
 eco-figures: LOGS := $(ECO)/logs
 
 .PHONY: kit-update kit-update-selftest eco eco-check-cells eco-check-cells-selftest eco-handoff eco-figures
+
+# Speed grade dme_950
+#
+# The grade builds with its own configuration (flow/dme_950.mk) in a make of its own, once the kit
+# update stands. Its floorplan takes the release base's outline and pins, which the base's floorplan
+# fixes, so that is built first.
+GRADE_MAKE := $(MAKE) GRADE=dme_950
+
+grade: kit-update $(BUILD)/2_floorplan.odb
+	$(GRADE_MAKE) gds
+
+grade-place: kit-update $(BUILD)/2_floorplan.odb
+	$(GRADE_MAKE) place
+
+# The grade's own checks and its whole sign-off, once the release's abstract stands to compare with
+signoff-grade: kit-update eco-handoff
+	$(GRADE_MAKE) grade-checks
+	signoff run signoff/dme_950.toml $(SIGNOFF_FLAGS)
+
+# The grade in CI: its floorplan, scan and cell checks, and sign-off's early check on its placement
+ci-grade: kit-update $(BUILD)/2_floorplan.odb
+	$(GRADE_MAKE) check-floorplan check-cells early
+
+# No cell that the kit update bans, and SLVT within its share, in the routed grade; the release
+# base, which has banned cells, must fail the same check.
+grade-check-cells: $(BUILD)/6_final.gds
+	$(call CHECK_CELLS,$(BUILD)/6_final.def,$(REPORTS)/final_cells.txt) --max-banned 0
+
+grade-check-cells-selftest: $(BUILD)/6_final.gds
+	$(call expect_fail,release_base_cells,$(call CHECK_CELLS,build/flow/6_final.def,$(SELFTEST)/base_cells.txt) \
+	  --max-banned 0,banned cells)
+
+# The grade's abstract against the release's: same size, pins and routing blockages. A copy of the
+# release's with one pin moved by a track must fail.
+RELEASE_LEF := build/eco/handoff/dme.lef
+grade-lef-compare: handoff
+	@test -f $(RELEASE_LEF) || { echo "grade-lef-compare: no release abstract $(RELEASE_LEF) (make eco-handoff)"; exit 1; }
+	python3 $(FLOW)/compare_lef.py --report $(REPORTS)/lef_compare.txt $(RELEASE_LEF) $(HANDOFF)/dme.lef
+
+grade-lef-compare-selftest: handoff
+	@mkdir -p $(SELFTEST)
+	sed '0,/RECT  155.232 0 155.256 0.084/s//RECT  155.28 0 155.304 0.084/' $(RELEASE_LEF) > $(SELFTEST)/moved_pin.lef
+	$(call expect_fail,lef_moved_pin,python3 $(FLOW)/compare_lef.py --report $(SELFTEST)/moved_pin.txt \
+	  $(RELEASE_LEF) $(SELFTEST)/moved_pin.lef,pin apb_irq differs)
+
+# Slack of each stage of the left-predictor loop at SS, placed with ideal clocks and routed
+loop-table: $(BUILD)/6_final.gds
+	$(call timed,loop_place,STAGE_DB=$(BUILD)/3_2_place.odb LOOP_TABLE=$(REPORTS)/loop_place.txt $(PNR) \
+	  $(FLOW)/loop_table.tcl)
+	$(call timed,loop_route,STAGE_DB=$(BUILD)/6_final.odb STAGE_SPEF=$(BUILD)/6_final.spef \
+	  LOOP_TABLE=$(REPORTS)/loop_route.txt $(PNR) $(FLOW)/loop_table.tcl)
+	@cat $(REPORTS)/loop_place.txt $(REPORTS)/loop_route.txt
+
+grade-checks: handoff check-floorplan check-cells check-cells-selftest grade-check-cells grade-check-cells-selftest \
+  grade-lef-compare grade-lef-compare-selftest scan-sim loop-table
+
+.PHONY: grade grade-place signoff-grade ci-grade grade-check-cells grade-check-cells-selftest grade-lef-compare \
+  grade-lef-compare-selftest loop-table grade-checks

@@ -16,6 +16,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 
 # Crossings between clk and pclk
 set crossing_bound 1122.3
+# A speed grade bounds them by its own period.
+if {[info exists ::env(CROSSING_BOUND_PS)]} {
+  set crossing_bound $::env(CROSSING_BOUND_PS)
+}
 
 # clk and pclk are unrelated. Every crossing is a two-flop synchronizer or data held stable by the
 # handshake, so it keeps a bound of one core period and has no hold check.

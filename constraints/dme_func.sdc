@@ -2,6 +2,10 @@
 
 # Clocks
 set core_period 1122.3
+# A speed grade gives its own period.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+  set core_period $::env(CLK_PERIOD_PS)
+}
 set apb_period 10000.0
 create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name pclk -period $apb_period [get_ports apb_pclk]

@@ -91,11 +91,43 @@ proc place_dme_macros {} {
   }
 }
 
+proc count_taps {} {
+  set taps 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::tap_master} { incr taps }
+  }
+  return $taps
+}
+
 # Die and core
 # The core holds the cells, taps and macros at the target utilization, and the die around it is 1.4
-# times as tall as it is wide. The tap area comes from the previous round.
+# times as tall as it is wide. The tap area comes from the previous round. A design that must fit
+# an earlier outline, pin for pin, takes die and core from that outline's file instead, and its
+# utilization is whatever its cells give there.
+set tap_master_area [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) * $row_height / $dbu}]
 set tap_area 0.0
-for {set round 0} {$round < 4} {incr round} {
+set rounds 4
+if {[info exists ::env(OUTLINE)]} {
+  source $::env(OUTLINE)
+  set rounds 0
+  lassign [lmap value $outline_die { expr {double($value) / $outline_dbu} }] die_x0 die_y0 die_x1 die_y1
+  lassign [lmap value $outline_core { expr {double($value) / $outline_dbu} }] core_x0 core_y0 core_x1 core_y1
+  initialize_floorplan -site asap7sc7p5t -die_area [list $die_x0 $die_y0 $die_x1 $die_y1] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+  place_dme_macros
+  tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+  set taps [count_taps]
+  set tap_area [expr {$taps * $tap_master_area}]
+  set core_width [expr {$core_x1 - $core_x0}]
+  set core_height [expr {$core_y1 - $core_y0}]
+  set die_width [expr {$die_x1 - $die_x0}]
+  set die_height [expr {$die_y1 - $die_y0}]
+  set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+  puts [format "floorplan: outline of %s, core %.3f x %.3f um, %d taps, utilization %.4f" \
+    [file tail $::env(OUTLINE)] $core_width $core_height $taps $utilization]
+}
+for {set round 0} {$round < $rounds} {incr round} {
   set core_area [expr {($cell_area + $tap_area + $macro_area) / $target_utilization}]
   set slope [expr {2 * $core_margin * ($die_aspect - 1)}]
   set core_width [expr {(-$slope + sqrt($slope * $slope + 4 * $die_aspect * $core_area)) / (2 * $die_aspect)}]
@@ -114,11 +146,7 @@ for {set round 0} {$round < 4} {incr round} {
 
   tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
-  set taps 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $tap_master} { incr taps }
-  }
-  set tap_master_area [expr {double([[[ord::get_db] findMaster $tap_master] getWidth]) * $row_height / $dbu}]
+  set taps [count_taps]
   set tap_area [expr {$taps * $tap_master_area}]
   set utilization [expr {($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
   puts [format "floorplan round %d: core %.3f x %.3f um, %d taps, utilization %.4f" \
@@ -130,12 +158,25 @@ for {set round 0} {$round < 4} {incr round} {
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Pins by side
-set_io_pin_constraint -region left:* -pin_names [get_ports {wf_* cw_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {pr_* nr_*}]
-set_io_pin_constraint -region right:* -pin_names [get_ports dp_*]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports {apb_* scan_* test_mode clk rst_n}]
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+# Pins by side, or each exactly where the outline has it
+if {[info exists outline_pins]} {
+  if {$outline_dbu != $dbu} {
+    error "floorplan: the outline is in $outline_dbu units a micron, the design in $dbu"
+  }
+  set tech [[ord::get_db] getTech]
+  foreach shape $outline_pins {
+    lassign $shape name layer x0 y0 x1 y1
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+} else {
+  set_io_pin_constraint -region left:* -pin_names [get_ports {wf_* cw_*}]
+  set_io_pin_constraint -region top:* -pin_names [get_ports {pr_* nr_*}]
+  set_io_pin_constraint -region right:* -pin_names [get_ports dp_*]
+  set_io_pin_constraint -region bottom:* -pin_names [get_ports {apb_* scan_* test_mode clk rst_n}]
+  place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+}
 
 # Power grid
 add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -77,6 +77,7 @@ set route_hold_margin 16
 # the only horizontal layer and there are no pins to reach, so M6 and M7 keep more.
 set routing_adjustments {M2-M5 0.25 M6-M7 0.1}
 set port_buffer BUFx4f_ASAP7_75t_R
+set port_buffers_ahead_of_repair 0
 # Ports held by case analysis in both modes need no buffer.
 set constant_ports {scan_en test_mode}
 set filler_cells {}
@@ -95,4 +96,9 @@ set loop_stages {
   {u_sad.tag_offset* u_sad.offset_* u_sad.best_*} {u_sad.best_* u_sad.win_*}
   {u_sad.win_* u_sad.best_*} {u_cand.addr_*}
   {u_cand.addr_*} {u_wcache.bank_address* u_wcache.shift_address* u_wcache.edge_address*}
+}
+
+# A speed grade's own settings, read last so that they override the ones above
+if {[info exists ::env(GRADE_SETTINGS)]} {
+  source $::env(GRADE_SETTINGS)
 }
