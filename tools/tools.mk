@@ -33,3 +33,8 @@ tools-versions:
 	done
 
 .PHONY: tools-versions
+
+# Two-state model of a testbench, for runs of millions of cycles
+# $(call FRAME_SIM,top,sources,library files,folder) builds the program $(4)/$(1), which takes the
+# bench's plusargs.
+FRAME_SIM = poppy verilate --binary --timing -O3 --build-jobs $(SIM_THREADS) --top-module $(1) -Mdir $(4) -o $(1) $(2) $(addprefix -v ,$(3))
