@@ -513,7 +513,7 @@ grade-place: kit-update $(BUILD)/2_floorplan.odb
 	$(GRADE_MAKE) place
 
 # The grade's own checks and its whole sign-off, once the release's abstract stands to compare with
-signoff-grade: kit-update eco-handoff
+signoff-grade: kit-update eco-handoff frame-cycles frame-cycles-selftest
 	$(GRADE_MAKE) grade-checks
 	signoff run signoff/dme_950.toml $(SIGNOFF_FLAGS)
 
@@ -556,3 +556,45 @@ grade-checks: handoff check-floorplan check-cells check-cells-selftest grade-che
 
 .PHONY: grade grade-place signoff-grade ci-grade grade-check-cells grade-check-cells-selftest grade-lef-compare \
   grade-lef-compare-selftest loop-table grade-checks
+
+# Cycle count of two full 4K frames, with sources that never wait and sinks always ready, in a
+# two-state model of the frame testbench. A run passes on exit 0, its pass line and a figure for
+# each frame, and each frame must fit a 144 Hz frame of the speed grade's clock, 6,600,000 cycles.
+FRAME_BUILD := build/frame
+FRAME_BUDGET := 6600000
+frame_within = awk -v budget=$(1) '/^FIGURE frame_cycles/ { if ($$3 > budget) { print "frame-cycles: " $$3 " cycles, over " budget; bad = 1 } } \
+  END { exit bad }' $(FRAME_BUILD)/frame_cycles.log
+FRAME_MODEL := $(FRAME_BUILD)/model/dme_frame_tb
+FRAME_SOURCES := tests/frame/dme_frame_tb.sv tb/sram_models.sv $(RTL)
+
+$(FRAME_MODEL): $(FRAME_SOURCES) $(ICG_MODEL) tools/tools.mk
+	@test -n "$(ICG_MODEL)" || { echo "frame-cycles: no model of the ICG cells in $(STDCELL)"; exit 1; }
+	@mkdir -p $(FRAME_BUILD)
+	@$(call FRAME_SIM,dme_frame_tb,$(FRAME_SOURCES),$(ICG_MODEL),$(FRAME_BUILD)/model) > $(FRAME_BUILD)/build.log 2>&1 \
+	  || { tail -30 $(FRAME_BUILD)/build.log; exit 1; }
+
+frame-cycles: $(FRAME_MODEL)
+	@start=$$SECONDS; $(FRAME_MODEL) > $(FRAME_BUILD)/frame_cycles.log 2>&1 || { tail -30 $(FRAME_BUILD)/frame_cycles.log; exit 1; }; \
+	grep -q '^FRAME PASS' $(FRAME_BUILD)/frame_cycles.log || { echo "frame-cycles: no pass line in the log"; tail -5 $(FRAME_BUILD)/frame_cycles.log; exit 1; }; \
+	test "$$(grep -c '^FIGURE frame_cycles' $(FRAME_BUILD)/frame_cycles.log)" -eq 2 || { echo "frame-cycles: the log lacks a figure"; exit 1; }; \
+	grep '^FIGURE' $(FRAME_BUILD)/frame_cycles.log; $(call frame_within,$(FRAME_BUDGET)) || exit 1; \
+	echo "frame-cycles passed in $$((SECONDS - start)) s"
+
+# A bad run must end without the pass line, exit nonzero and print the given message.
+define frame_expect_fail
+@if $(FRAME_MODEL) $(2) > $(FRAME_BUILD)/$(1).log 2>&1; then \
+  echo "selftest $(1): the run exited 0"; exit 1; \
+elif grep -q '^FRAME PASS' $(FRAME_BUILD)/$(1).log; then echo "selftest $(1): the run printed the pass line"; exit 1; \
+elif grep -q -- '$(3)' $(FRAME_BUILD)/$(1).log; then echo "selftest $(1): fails as it should ($(3))"; \
+else echo "selftest $(1): failed without saying '$(3)'"; tail -5 $(FRAME_BUILD)/$(1).log; exit 1; fi
+endef
+
+# Bad runs: a renderer that holds dp_ready low past the watchdog in a full frame, and a bench
+# that expects one depth beat more than each frame of eight rows gives
+frame-cycles-selftest: $(FRAME_MODEL)
+	@if $(call frame_within,6000000) > /dev/null; then echo "selftest frame_budget: 6,000,000 cycles passed"; exit 1; \
+	else echo "selftest frame_budget: fails as it should on a budget of 6,000,000"; fi
+	$(call frame_expect_fail,frame_dp_hold,+frames=1 +dp_hold_from=1000000 +dp_hold_cycles=8000000,watchdog: frame 0)
+	$(call frame_expect_fail,frame_extra_beat,+height=8 +extra_dp=1,dp beat 1920 of frame 0 has sof 1)
+
+.PHONY: frame-cycles frame-cycles-selftest

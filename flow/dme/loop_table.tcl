@@ -14,7 +14,7 @@ if {[info exists ::env(STAGE_SPEF)]} {
 set channel [open $::env(LOOP_TABLE) w]
 puts $channel "Left-predictor loop at SS, [file tail $::env(STAGE_DB)], $wires"
 puts $channel [format "%-5s  %9s  %-44s  %s" stage "slack ps" from to]
-set stage 0
+set stage -1
 set worst 1e9
 foreach {from to note} $loop_table_stages {
   incr stage
@@ -22,11 +22,11 @@ foreach {from to note} $loop_table_stages {
   if {[llength $paths] == 0} {
     error "loop table: stage $stage has no timed path from $from to $to"
   }
-  set slack [sta::time_sta_ui [get_property [lindex $paths 0] slack]]
+  set slack [get_property [lindex $paths 0] slack]
   set worst [expr {min($worst, $slack)}]
   puts $channel [format "%-5d  %9.1f  %-44s  %s" $stage $slack [join $from " "] [join $to " "]]
   puts $channel [format "%-5s  %9s  %s" "" "" $note]
 }
 puts $channel [format "worst stage slack %.1f ps" $worst]
 close $channel
-puts "loop table: $stage stages, worst slack [format %.1f $worst] ps"
+puts "loop table: [expr {$stage + 1}] stages, worst slack [format %.1f $worst] ps"
