@@ -142,7 +142,7 @@ $(BUILD)/gds.stamp: $(BUILD)/6_final.odb FORCE
 	$(call stamp,$(BUILD)/6_final.def $(FLOW)/stream.py,$(KIT))
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
-	$(call timed,gds,STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
+	$(call timed,gds,STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) STREAM_VTS="$(VTS)" \
 	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
 
 # Hand-off views: GDS, netlist, SPEF, abstract, constraints by mode and Liberty at both corners.
@@ -366,7 +366,7 @@ function-check:
 
 # The README's test command
 ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
-  xcheck xcheck-selftest
+  xcheck xcheck-selftest ci-grade
 
 .PHONY: model-check function-check ci
 
@@ -517,8 +517,10 @@ signoff-grade: kit-update eco-handoff frame-cycles frame-cycles-selftest
 	$(GRADE_MAKE) grade-checks
 	signoff run signoff/dme_950.toml $(SIGNOFF_FLAGS)
 
-# The grade in CI: its floorplan, scan and cell checks, and sign-off's early check on its placement
+# The grade in CI: sign-off's function checks at the grade's period, its floorplan and cell checks,
+# and sign-off's early check on its placement
 ci-grade: kit-update $(BUILD)/2_floorplan.odb
+	signoff run signoff/dme_950.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-function-950
 	$(GRADE_MAKE) check-floorplan check-cells early
 
 # No cell that the kit update bans, and SLVT within its share, in the routed grade; the release
@@ -551,11 +553,22 @@ loop-table: $(BUILD)/6_final.gds
 	  LOOP_TABLE=$(REPORTS)/loop_route.txt $(PNR) $(FLOW)/loop_table.tcl)
 	@cat $(REPORTS)/loop_place.txt $(REPORTS)/loop_route.txt
 
+# Figures of the integration notes from the routed grade, one corner and one mode a session
+figures_run = $(call timed,figures_$(1)_$(2),FIGURES_CORNER=$(1) FIGURES_MODE=$(2) \
+  FIGURES_REPORT=$(BUILD)/figures/$(1)_$(2).txt FIGURES_SPEF=$(BUILD)/6_final.spef STAGE_DB=$(BUILD)/6_final.odb \
+  REPORTS=$(REPORTS) RESULTS=$(BUILD) $(PNR) $(FLOW)/integration.tcl)
+grade-figures: $(BUILD)/6_final.gds
+	@mkdir -p $(BUILD)/figures
+	$(call figures_run,ss,func)
+	$(call figures_run,ff,func)
+	$(call figures_run,ss,shift)
+	$(call figures_run,ff,shift)
+
 grade-checks: handoff check-floorplan check-cells check-cells-selftest grade-check-cells grade-check-cells-selftest \
-  grade-lef-compare grade-lef-compare-selftest scan-sim loop-table
+  grade-lef-compare grade-lef-compare-selftest scan-sim loop-table grade-figures
 
 .PHONY: grade grade-place signoff-grade ci-grade grade-check-cells grade-check-cells-selftest grade-lef-compare \
-  grade-lef-compare-selftest loop-table grade-checks
+  grade-lef-compare-selftest loop-table grade-figures grade-checks
 
 # Cycle count of two full 4K frames, with sources that never wait and sinks always ready, in a
 # two-state model of the frame testbench. A run passes on exit 0, its pass line and a figure for

@@ -42,3 +42,15 @@ set loop_table_stages {
   {u_sad.offset_cost* u_sad.offset_index* u_sad.tag_offset* u_sad.best_*} {u_sad.win_* u_sad.best_*}
   "minimum with the best earlier predictor, the block's winner"
 }
+
+# Path classes for the same report: name, from, to (port:PATTERN for ports)
+set path_classes {
+  "west inputs (wf, cw)" {port:wf_* port:cw_*} {}
+  "north inputs (pr, nr_ready)" {port:pr_* port:nr_ready} {}
+  "dp_ready" {port:dp_ready} {}
+  "outputs" {} {port:wf_ready port:cw_ready port:pr_ready port:nr_* port:dp_*}
+  "realignment into u_wcache.pre_rows" {} {u_wcache.pre_rows*}
+  "adder tree into u_sad.group_sum" {} {u_sad.group_sum*}
+  "SRAM inputs" {} {u_wcache.u_bank_* u_rec.u_prior_* u_rec.u_above*}
+  "SRAM outputs" {u_wcache.u_bank_* u_rec.u_prior_* u_rec.u_above*} {}
+}
