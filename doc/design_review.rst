@@ -17,6 +17,16 @@ six held for the plan. R16 was already handled by the specification,
 whose register transfer answers every request. The other five changed
 the specification, the model and the RTL, which moved the RTL freeze.
 
+After release 1.0 the plan of the speed grade ``dme_950`` was read, with
+the requirements, the grade's limits and the release's records, by one
+reviewer who had no part in it. The reviewer worked by reading and
+arithmetic, with no flow run, and gave five cases (R22 to R26). All five
+held, and the plan of the grade was fixed for each. Points found sound
+include the block-rate arithmetic, the stage and port budgets (602, 492
+and 322 ps), SRAM timing and the minimum period, pulse widths, the
+crossing and reset bounds, scan shift and the test-port budgets, SLVT
+leakage, and the kit update's dont_use marks in the SLVT Liberty files.
+
 Each row names the testbench run (``+test=NAME``) or the flow run that
 covers it, and the case where a run goes through several
 (``+cases=``). The runs are listed in ``design.json``; the flow reports
@@ -216,3 +226,72 @@ are under ``runs/``.
        (c + r + n) mod 8, so every other block tests the vector as it is.
      - ``vertical`` run, case ``leading_edge``, against the model, and the model's unit tests of
        the sequence and of a leading edge (``model/test_model.py``).
+   * - R22
+     - high
+     - The grade's plan took the loop as safe from its three address
+       stages (+221 ps at 891 MHz), but the realignment into
+       ``u_wcache.pre_rows`` (-31.7 ps at 891 MHz on the updated kit
+       before repair) and the adder tree into ``u_sad.group_sum``
+       (+18.5 ps at placement) are loop stages too. Retiming both makes
+       12 stages and 13 cycles a block, 73.1 M blocks/s against the
+       74.65 M that 144 Hz needs.
+     - All eleven loop stages reported with their slack at SS; SLVT to
+       the loop stages first; at most one RTL retiming inside the loop,
+       into its spare cycle.
+     - Trial runs K1 to K4 (``runs/dme_950_trial.rst``, the placed
+       loop table of K4) and sign-off run KF1 (``runs/dme_950.rst``, the
+       routed loop table), each table with the eleven loop stages and
+       their SS slack (``make GRADE=dme_950 loop-table``); ``workload``
+       at the grade's period in run KF1 (``FIGURE block_cycles``, goal at
+       most 12).
+   * - R23
+     - high
+     - The period and crossing bound sit in the SDC that the base and ECO
+       read, the Vt list in the Makefile and settings, and the grade
+       would build into the base's folder. Editing them for the grade
+       resynthesizes the base at 1,052 ps with SLVT, makes the ECO start
+       from the grade's database, and fails the release's record check
+       by 6.3% of the period.
+     - The grade is its own flow configuration: own build folder, period
+       and bound as variables whose defaults are the release's, own Vt
+       list. Nothing that the base and ECO read changes.
+     - The release sign-off of release 1.1 from a fresh clone (runs V2,
+       VE2 and VK2 of ``make signoff RELEASE=1``), in which dme-base and
+       dme-eco pass the record check against the release's figures.
+   * - R24
+     - high
+     - A core sized at 53% from the grade's netlist grows by about 650 to
+       1,600 um2, since the updated kit's two-cell replacements of 5,949
+       AO32x1 add about 350 to 860 um2. The die-area goal, with 9.7 um2
+       to spare, then fails and every pin moves.
+     - Die and core taken from the release base database; the starting
+       utilization is what the grade's netlist gives there (54 to 56%
+       expected), with pin compatibility as the reason.
+     - Sign-off's frozen check of the grade against the release base
+       (outline, ports, pins, pin order, M9) in run KF1, and
+       ``make GRADE=dme_950 grade-lef-compare`` (the grade's LEF
+       abstract against the release's). The utilization measured 53.58%
+       at the floorplan (run K1).
+   * - R25
+     - medium
+     - At 144 Hz and 950.4 MHz a frame has 379,200 spare cycles, against
+       1,204,200 at 120 Hz. A DMA idle for 0.5 M cycles a frame keeps the
+       released fill pace rule but makes each frame 7.07 ms long, against
+       6.944 ms.
+     - The interface restates the neighbours' allowances for 144 Hz, and
+       the specification gives a full-frame cycle count.
+     - ``make frame-cycles``: a 3840 x 2160 frame of the RTL with
+       neighbours that never stall, within 6,600,000 cycles.
+   * - R26
+     - medium
+     - Release 1.0 left the chip 0.91% of the 3% IR budget. With about 6%
+       more current a chip grid built to that share drops about 0.96%,
+       and a block drop of about 2.2% takes the sum to 3.2%. The SRAM
+       estimates were not scaled with the clock either.
+     - The grade's limits scale the SRAM estimates with the clock (3.2
+       and 2.14 mW); the block's own drop held at about 2.0% or less by
+       a stronger grid below M9, or the chip's new share published.
+     - Sign-off's IR check of the grade in run KF1, and the IR table of
+       the integration notes with the chip's share at the grade's
+       current. The release's grid was kept, since the grade's own drop
+       came out below 2.0% with it.

@@ -364,6 +364,85 @@ fetching each burst while it sends the one before took 12.1, with about
 30 short pauses a frame in which the core had taken a whole burst while
 the search waited.
 
+Pacing at 144 Hz (dme_950)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``dme_950`` runs ``clk`` at 950.4 MHz (1.0521 ns) for a
+4K 144 Hz converter. Its ports, streams, registers and port budgets in ns
+are the ones above. What changes is the time that its neighbours may
+take. The allowances in this section bind the grade only, and release
+1.0 keeps the rules above.
+
+A 144 Hz frame lasts 6,600,000 cycles of the 950.4 MHz clock, and the
+search of a 4K frame takes 6,220,800 of them, so 379,200 cycles a frame
+are left for every stall together. The block itself takes about 800 of
+them in a frame that uses prior records (832 in the full-frame run KC1
+of ``make frame-cycles``, with neighbours that never stall). Most of that is the prior-row
+preload: before its first block the search waits for the 480 beats of
+row 0 and the first two beats of row 1, which ``pr`` takes at two beats
+in three cycles (about 720 cycles). The rest is the predictor fetch of
+the first block, the pipeline of the last one and the register transfer
+before the next frame (about 60 cycles).
+
+The remaining cycles are shared out as follows, counted in cycles of
+``clk`` for each frame:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - neighbour
+     - counted cycles
+     - allowance a frame
+   * - video DMA (``wf``)
+     - idle fill cycles plus twice the pauses (section Fill pace), from
+       the frame's first ``wf`` beat to its last ``dp`` beat
+     - 300,000
+   * - view renderer (``dp``)
+     - cycles in which ``dp_valid`` is high with a beat of the frame and
+       ``dp_ready`` is low
+     - 30,000
+   * - memory fabric (``nr``)
+     - cycles in which ``nr_valid`` is high with a beat of the frame and
+       ``nr_ready`` is low
+     - 15,000
+   * - memory fabric (``pr``)
+     - late ``pr`` cycles of the frame (below)
+     - 15,000
+   * - ``dme``
+     - prior-row preload, predictor fetch, last block's pipeline and
+       register transfer
+     - 1,000
+   * - reserve
+     - given to no neighbour
+     - 18,200
+   * - total
+     - 
+     - 379,200
+
+A late ``pr`` cycle is a cycle in which ``pr_ready`` is high and
+``pr_valid`` is low while the fabric is less than one block row ahead.
+That is the case while the ``pr`` beats of the frame that have moved are
+fewer than W/2 + 16 more than the ``nr`` beats of the same frame that
+have moved (496 more at 4K). A fabric that keeps this lead never holds
+up the search. The search of
+block (r, c) needs the records of row r+1 only up to column c, and no
+more than 16 blocks have been started without their records having left
+on ``nr``. While the first block waits for the preload no ``nr`` beat has
+left, so every cycle in which the fabric keeps ``pr_valid`` low before
+its first 496 beats counts.
+
+Each counted cycle costs the frame at most one cycle, so a frame whose
+neighbours keep within their allowances ends within its 6,600,000
+cycles. Short back-pressure on ``dp`` and ``nr`` often costs nothing,
+since the output queues keep the search going for a while.
+
+For example, a DMA that drops ``wf_valid`` for four cycles after every
+strip, while ``wf_ready`` is high, makes two idle fill cycles and one
+pause a strip, so four counted cycles. A 4K frame has 120 x 540 = 64,800
+strips, which gives 259,200 cycles and keeps within the allowance. Five
+cycles a strip would give 324,000 and exceed it.
+
 Flow-control cases
 ------------------
 

@@ -286,9 +286,11 @@ word (block 4w+k in bits 32k+31..32k of word w), 240 words a row. While
 row r is searched they hold rows r and r+1: row r gives each block's
 previous depth and row r+1 its below predictor. Records of row r+2
 arrive on ``pr`` and overwrite row r word by word, each word only after
-its old contents have been read. Rows 0 and 1 (row 0 alone for a one-row
-frame) are loaded before the first block of a frame that uses prior
-records.
+its old contents have been read. In a frame that uses prior records, a
+block waits until the word of row r+1 that holds its below predictor has
+been written (row r for the last row), so the first block of a frame
+waits for the whole of row 0 and the first word of row 1 (row 0 alone
+for a one-row frame).
 
 A 256 x 64 SRAM, ``u_above``, holds the current frame's vectors of the
 row above, four vectors of 16 bits a word (bits 11..0 of each are vx and
@@ -340,8 +342,8 @@ window    ``dme_wcache``      fill path, strip table, bank addresses, realignmen
 cache                         1,024 bits a cycle into four rows of 16 pixels
 current   ``dme_cwin``        two window buffers, ``cw`` input, four rows a cycle
 window
-candidates ``dme_cand``       predictor vectors, clamps, vertical update, window
-                              addresses
+candidate ``dme_cand``        predictor vectors, clamps, vertical update, window
+generator                     addresses
 SAD array ``dme_sad``         N_OFFSETS x 32 absolute differences a cycle, adder trees
                               with penalties, two-stage minimum, running minimum
 record    ``dme_rec``         ``pr`` input, prior-row SRAMs, above-row SRAM,
@@ -394,10 +396,10 @@ signal                   from      meaning
 ``win_row``, ``win_col`` sad       the block
 ``win_active``           sad       the block is inside the active window
 ``win_last``             sad       the frame's last block
-``wf_held``, ``cw_held``, wcache,   level: the stream holds its ``sof`` beat, whose frame
-``pr_held``              cwin, rec number is in ``*_number`` (4 bits)
-``wf_skip``, ``cw_skip``, ctrl     pulse: the stream discards its held frame
-``pr_skip``
+``wf_held``,              wcache,   level: the stream holds its ``sof`` beat, whose frame
+``cw_held``, ``pr_held`` cwin, rec number is in ``*_number`` (4 bits)
+``wf_skip``,              ctrl      pulse: the stream discards its held frame
+``cw_skip``, ``pr_skip``
 ``frame_aligned``        ctrl      pulse: every stream that the frame uses holds a ``sof``
                                    beat of one number, and the streams go on
 ``frame_number``         ctrl      the frame's number, valid from ``frame_aligned`` on
@@ -543,3 +545,337 @@ The frozen RTL fixes the floorplan: a die of 177.336 x 248.400 um (1.4007
 times as tall as wide) and a core of 173.016 x 244.080 um, 52.96%
 utilized at the floorplan by the scan netlist's cells, the taps and the
 macros. The sign-off configuration holds the die to that outline.
+
+Speed grade dme_950
+-------------------
+
+``dme_950`` is the released block clocked at 950.4 MHz for a 4K 144 Hz
+converter. It is a drop-in replacement for release 1.0, with the same
+RTL (frozen at c9513ee, N_OFFSETS 9), the same abstract, ports, streams
+and registers, and the same testbench. It is implemented from the RTL on
+the updated kit and signed off with the configuration
+``signoff/dme_950.toml`` against the grade's locked limits.
+
+Clocks and block rate
+~~~~~~~~~~~~~~~~~~~~~
+
+A 4K frame at 144 Hz needs 518,400 x 144 = 74.65 M blocks/s. At 12
+cycles a block that takes a clock of 895.8 MHz, and the released 891 MHz
+(74.25 M blocks/s) falls 0.5% short. The grade runs ``clk`` at
+950.4 MHz, two thirds of the 1,425.6 MHz 4K144 pixel rate that the video
+PLL already makes. The period is 1.0521 ns and the block rate is
+950.4 / 12 = 79.2 M blocks/s, 6% above what 144 Hz needs.
+
+``pclk`` stays at 100 MHz, and scan shift still runs both clocks at
+100 MHz. The crossings between ``clk`` and ``pclk`` keep their bound of
+one ``clk`` period, which is now 1.0521 ns. Uncertainty (34 ps setup,
+8 ps hold), corners and OCV are the release's.
+
+Timing budget of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We derive the stage budget as in the section Timing budget per stage. At
+SS the 1,052 ps period loses 34 ps to uncertainty and 101 ps to the scan
+flip-flop's clock-to-output and setup, which leaves 917 ps. After 5% of
+on-chip variation about 870 ps of logic and wire remain in each stage,
+against about 940 ps at 891 MHz. An SRAM read still takes 218 ps, or
+240 ps derated.
+
+The port budgets keep their absolute values (west 450 ps, north 560 ps,
+``dp`` 730 ps with ``dp_ready`` too, APB 5 ns), because the neighbours'
+wires and the renderer's ready logic do not get faster with our clock.
+The block's share of the cycle therefore loses the whole 70 ps. It
+keeps 602 ps after a west input, 492 ps after a north input and 322 ps
+after ``dp_ready`` (0.31 of the cycle), each less the hold buffers at the
+port and the clock's offset from the mean.
+
+Every path class loses about 70 ps of slack against the release. These
+classes go negative first:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 20
+
+   * - path class
+     - slack in release 1.0
+     - less 70 ps
+   * - realignment into ``u_wcache.pre_rows``
+     - -31.7 ps at 891 MHz on the updated kit, before the ECO's repair
+       (run E1)
+     - about -100 ps
+   * - SAD adder tree into ``u_sad.group_sum``
+     - +18.5 ps at placement on the installed kit (run P1)
+     - about -50 ps
+   * - west inputs into the skid entries
+     - +34.2 ps (run V1)
+     - about -36 ps
+   * - north inputs
+     - +39.9 ps (run VE1)
+     - about -30 ps
+   * - ``dp_ready`` into the load enables of the ``dp`` output registers
+     - +55.3 ps (run VE1)
+     - about -15 ps
+
+We close them by implementation first: SLVT on the loop stages, the port
+paths and the adder tree, sizing, the input skid registers placed at
+their pins, and the buffer trees of the ready and valid enables built
+for delay. The SRAM clock advance stays at least 50 ps at FF. The RTL is
+changed only for a path class that a placed timing report of the grade
+shows no implementation fix can meet. Such a change goes behind a
+parameter of the top whose default elaborates to exactly the released
+netlist, which equivalence must prove.
+
+The left-predictor loop at 950.4 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 12-cycle recursion of the section Schedule of one block holds
+eleven register stages and one spare cycle. The realignment (stage 3)
+and the adder tree (stages 5 and 6) are among them, so two of the
+classes above lie inside the loop. The table follows the winner of block
+n from its return as the left predictor of block n+1, register group by
+register group, and numbers the stages by the cycles of that schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 29 33 31
+
+   * - stage
+     - from
+     - to
+     - work
+   * - 0
+     - ``u_sad.win_x``, ``u_sad.win_y``
+     - ``u_cand.addr_column``, ``addr_shift``, ``addr_left``,
+       ``addr_right``, ``addr_line``, ``addr_vx``, ``addr_vy``
+     - clamp of the left vector, window start xs and read start xr,
+       edge tests, first ring line
+   * - 1
+     - ``u_cand.addr_*``
+     - ``u_wcache.bank_address``, ``u_wcache.shift_address``,
+       ``u_wcache.edge_address``, ``u_cwin.tag_phase_address``
+     - bank address of each line bank, shared with the fill write
+   * - 2
+     - ``u_wcache.bank_address``, ``u_wcache.shift_address``,
+       ``u_wcache.edge_address``, ``u_cwin.tag_phase_address``
+     - the eight banks ``u_wcache.u_bank_l{0..3}_c{0,1}.u_ram``,
+       ``u_wcache.g_line[l].shift_read``, ``g_line[l].edge_read``,
+       ``u_cwin.tag_phase_read``
+     - SRAM read of rows 0-3 (the macros take the address)
+   * - 3
+     - the eight banks (read data), ``u_wcache.g_line[l].shift_read``,
+       ``g_line[l].edge_read``, ``u_cwin.tag_phase_read``
+     - ``u_wcache.pre_rows``, ``u_cwin.cur_rows``
+     - SRAM access, edge replacement and the five rotate levels of the
+       realignment, current rows in line-bank order
+   * - 4
+     - ``u_wcache.pre_rows``, ``u_cwin.cur_rows``, ``u_sad.tag_rows``
+     - ``u_sad.pair_sum``, ``u_sad.penalty``
+     - absolute differences and one adder level, penalty and step of
+       each offset
+   * - 5
+     - ``u_sad.pair_sum``, ``u_sad.penalty``
+     - ``u_sad.group_sum``
+     - adder tree of rows 0-3 with the penalty as one more operand
+   * - 6
+     - ``u_sad.pair_sum``, ``u_sad.penalty`` (rows 4-7) and
+       ``u_sad.group_sum`` (rows 0-3)
+     - ``u_sad.group_sum`` (rows 4-7) and ``u_sad.group_hold`` (rows 0-3)
+     - adder tree of rows 4-7, while the sum of rows 0-3 waits
+   * - 7
+     - ``u_sad.group_hold``, ``u_sad.group_sum``
+     - ``u_sad.cost``
+     - accumulation over the two row groups
+   * - 8
+     - ``u_sad.cost``
+     - ``u_sad.triple_cost``, ``u_sad.triple_index``
+     - minimum within groups of three offsets
+   * - 9
+     - ``u_sad.triple_cost``, ``u_sad.triple_index``
+     - ``u_sad.offset_cost``, ``u_sad.offset_index``
+     - minimum over the groups
+   * - 10
+     - ``u_sad.offset_cost``, ``u_sad.offset_index``,
+       ``u_sad.tag_offset``, ``u_sad.best_cost``, ``best_x``, ``best_y``
+     - ``u_sad.win_x``, ``u_sad.win_y``, ``u_sad.best_cost``,
+       ``best_x``, ``best_y``
+     - minimum with the best earlier predictor, offset index to vector,
+       zero outside the active window
+   * - 11
+     - ``u_sad.win_x``, ``u_sad.win_y``
+     - 
+     - spare: the winner waits one cycle before stage 0 of block n+1
+
+The left address of block n is registered 11 cycles after its block
+start and its winner 10 cycles later, and block n+1 reads that winner
+for its own left address 12 cycles after block n did. Stage 6 repeats
+the register pair of stage 5 for the second row group, so its slack is
+the adder tree's. The candidate's vector and class follow the costs one
+stage at a time in ``u_sad.tag_address`` to ``u_sad.tag_offset``, which
+hold no logic of their own. Stage 4 takes the class penalty from
+``u_sad.tag_rows``.
+
+The grade's trial and its sign-off run report all eleven stages with
+their slack at SS, not only the address stages. SLVT goes to the loop
+stages before the port paths. At most one RTL retiming may be made
+inside the loop, and only into the spare cycle. A twelfth stage would
+make the loop 13 cycles a block, which is 73.1 M blocks/s and below the
+74.65 M that 144 Hz needs, so it is not allowed.
+
+Vt, kit and flow
+~~~~~~~~~~~~~~~~
+
+LVT stays the main flavour. SLVT goes where timing needs it, up to 25% of
+the instances with fill, tap and decap cells left out of the count, which
+the project's own Vt check counts. The limit is there for standby
+leakage. RVT is used where slack allows. Release 1.0 used no SLVT (runs
+P3 and E1), so the grade reports its leakage at TT beside the release's.
+
+The grade uses the updated kit from synthesis on, in the same run-time
+copy under build/ that the ECO uses, so the banned cells are dont_use
+and the M1 to M7 capacitance is 10% up in every step. It is built from
+the RTL through synthesis, floorplan, placement, clock tree, routing,
+hold repair, fill and GDS, not by ECO on a base. The project's cell
+check must find no banned cell in it.
+
+The grade is a separate configuration of the flow, with a build folder
+and a Vt list of its own, and the period and crossing bound as variables
+whose defaults are the release's values. The release's base and ECO read
+exactly what they read at release 1.0, so they still rebuild with the
+recorded figures, and the ECO still starts from the base database.
+
+Outline and pins of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade takes its die and core from the release base database instead
+of sizing the core from the grade's netlist: die 177.336 x 248.400 um and
+core 173.016 x 244.080 um. Outline, ports, pin positions, pin layers and
+order, and the M9 supply straps are those of release 1.0. Sign-off's
+frozen check against the release base and a comparison of the two LEF
+abstracts show it.
+
+The starting utilization is then whatever the grade's scan netlist, taps
+and macros give in that core. The plan expected 54 to 56%, against
+52.96% for the release, because the ECO built each banned AND-OR cell
+from two cells. Synthesized for the updated kit from the start, the
+grade's cells take 7,684 um2 against the release's 7,421 um2, and fill
+53.58% of the core at the floorplan (run K1). A core sized for 53% would grow by about 650 to 1,600 um2 and
+every pin would move. The die would also break the die-area goal of
+44,060 um2, which the release die (44,050.3 um2, run V1) meets by only
+9.7 um2. Pin compatibility is the reason the grade keeps the release's
+core.
+
+Frame budget at 144 Hz
+~~~~~~~~~~~~~~~~~~~~~~
+
+A 144 Hz frame lasts 950.4 MHz / 144 = 6,600,000 cycles. The search of a
+4K frame takes 12 x 518,400 = 6,220,800 of them, which leaves 379,200
+cycles for everything else, against 1,204,200 at 120 Hz and 891 MHz. The
+spare cycles must hold every stall of the frame together: the DMA's idle
+fill cycles and pauses under the fill pace rule, back-pressure on
+``dp_ready``, ``nr`` and ``pr``, the prior-row preload and the register
+transfer at frame start. The dme interface document (section Pacing at
+144 Hz) shares them out between the neighbours.
+
+With neighbours that never stall, the RTL's schedule gives a 3840 x 2160
+frame that uses prior records these cycles, from ``frame_go`` to the
+frame's last ``dp`` beat:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - part
+     - cycles
+   * - prior-row preload (the 480 ``pr`` beats of row 0 and the first
+       word of row 1, taken at two beats in three cycles), predictor
+       fetch and start of the first block
+     - 732
+   * - the other 518,399 blocks, one every 12 cycles
+     - 6,220,788
+   * - last block from its start to its winner (21) and through the depth
+       stage to its ``dp`` beat (5)
+     - 26
+   * - frame start to last depth beat
+     - 6,221,546
+
+These figures are derived from the RTL's schedule. ``make frame-cycles``
+measures two such frames in a simulation of the RTL, with neighbours
+that never stall, each from the first cycle in which its ``sof`` beats
+are offered to its last ``dp`` beat (run KC1): 6,221,031 cycles for the
+first frame after reset, which uses no prior records, and 6,221,632 for
+the second, which does, 378,368 cycles inside the 6,600,000 of a 144 Hz
+frame. The bench offers a frame's ``sof`` beats as soon as the previous
+frame's last window beat has moved, so its count also holds the end of
+that frame and the register transfer ahead of ``frame_go``, 86 cycles
+more than the derived figure. A frame without prior records
+skips the preload and is shorter. The register transfer for the next
+frame starts when the last block has been searched and takes about 60
+cycles (two synchronizer crossings each way on the 100 MHz ``pclk``), so
+a frame takes about 800 cycles beyond its search from one ``frame_go``
+to the next.
+
+Power and IR drop of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power rises with the clock by about 7%, and SLVT adds leakage,
+so we expected the grade to draw about 89 mW on the workload at TT,
+against 85.1 mW for the ECO in run VE1. Sign-off gives 89.8 mW (run
+KF1). The SRAM estimates scale with the
+clock to 3.2 mW for a 256 x 128 and 2.14 mW for the 256 x 64.
+
+Release 1.0 told the chip that 0.91% of the 3% IR budget is left for its
+grid (the ECO, run VE1). A chip grid built to that share carries about
+6% more current under the grade and drops about 0.96%, so the grade's
+own drop should stay at or below about 2.0% to keep the sum within 3%.
+We planned to strengthen the grid below M9 to reach it, with the M9
+straps unchanged. With the release's grid the grade's own drop is 1.67%
+on VDD and 1.64% on VSS (run KF1), so the grid stays as released, and
+the grade's integration notes give the chip's share.
+
+Differences from release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - item
+     - release 1.0
+     - dme_950
+   * - kit
+     - base on the installed kit, ECO on the updated kit
+     - the updated kit from synthesis on, implemented from the RTL
+   * - ``clk`` period and crossing bound
+     - 1.1223 ns
+     - 1.0521 ns
+   * - uncertainty, corners, OCV
+     - 34 ps and 8 ps, SS, TT and FF, 5% (10% on SRAM views)
+     - the same
+   * - port budgets
+     - west 450 ps, north 560 ps, ``dp`` 730 ps (ready in too), APB 5 ns
+     - the same absolute values
+   * - SRAM power estimates
+     - 3 mW (256 x 128), 2 mW (256 x 64)
+     - 3.2 mW and 2.14 mW
+   * - Vt
+     - LVT and RVT (SLVT 0%)
+     - LVT, SLVT where timing needs it (at most 25% of instances), RVT
+       where slack allows
+   * - RTL
+     - frozen at c9513ee, N_OFFSETS 9
+     - the same RTL
+   * - outline and pins
+     - die 177.336 x 248.400 um, core 173.016 x 244.080 um, 699 pins,
+       M9 supply straps
+     - identical, taken from the release base database
+   * - utilization at the floorplan
+     - 52.96%
+     - what the grade's netlist gives in that core: 53.58% (run K1)
+   * - testbench
+     - the twelve runs at 1.1223 ns
+     - the same locked testbench and cases, each run and the power
+       workload at ``+period_ns=1.0521``
+   * - flow
+     - base and ECO configurations
+     - a separate configuration (build folder, period, crossing bound,
+       Vt list)
