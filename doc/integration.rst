@@ -3,7 +3,8 @@ dme integration notes
 
 These notes are for the team that puts ``dme`` into the chip. They
 describe the hand-off views of release 1.0 and what the chip level must
-provide and balance. Ports, streams, registers and resets are specified
+provide and balance, and in their last section the speed grade
+``dme_950``. Ports, streams, registers and resets are specified
 in the dme interface document, and the design in the dme specification.
 Each figure names the run that made it. Runs V1 (base) and VE1 (ECO) are
 the release sign-off runs of ``runs/release.rst``. ``make eco-figures`` wrote
@@ -447,6 +448,131 @@ and 0.069 um on M6 or M7:
    * - south
      - ``apb_*``, ``scan_*``, ``test_mode``, ``clk``, ``rst_n``
      - M5 (75), M7 (45)
+
+Speed grade dme_950
+-------------------
+
+``dme_950`` is the same block at 950.4 MHz (``clk`` period 1.0521 ns)
+for a 4K 144 Hz converter, built from the RTL on the updated kit and
+signed off on its own (run KF1, ``runs/dme_950.rst``). It drops into the
+place of release 1.0: the die, the core, every pin shape and its layer,
+the pin order and the M9 supply straps are those of the release, which
+sign-off's frozen check against the release base shows in run KF1, and
+its LEF abstract equals the ECO's in size, class, pins and routing
+blockages (``make GRADE=dme_950 grade-lef-compare``). The abstract adds
+blockages on the SLVT implant layers, which routing does not see.
+Ports, streams and registers are unchanged, and the neighbours' stall
+allowances at 144 Hz are in the dme interface document (section Pacing
+at 144 Hz).
+
+``make GRADE=dme_950 handoff`` writes the same set of views as the
+release into ``build/dme_950/handoff``. Its SDC files carry the grade's
+period and crossing bound of 1052.1 ps, which the constraints read from
+``CLK_PERIOD_PS`` and ``CROSSING_BOUND_PS``. The chip should time the
+grade with these views, not with the release's, since every arc and
+budget inside the block belongs to the faster clock.
+
+Clocks. The tables come from ``make GRADE=dme_950 grade-figures`` on the
+routed grade (run KF1), one corner and one mode in each session of the
+timer. ``clk`` reaches the registers at a mean of 264.4 ps at SS (254.0
+to 274.8) and 165.2 ps at FF (154.0 to 172.7), against 268.9 ps and
+169.7 ps in the release's ECO. ``apb_pclk`` arrives at 135.7 ps at SS and
+86.2 ps at FF. The SRAM clocks run 56.7 to 72.2 ps ahead of the registers'
+mean at FF and 103.6 to 129.3 ps at SS.
+
+.. list-table:: Worst slack by interface in the func mode (run KF1, flow timer)
+   :header-rows: 1
+
+   * - ports
+     - budget in, out (ps)
+     - setup at SS, in / out (ps)
+     - hold at FF, in / out (ps)
+   * - west: ``wf_*``, ``cw_*``
+     - 450, 450
+     - 74.3 / 293.3
+     - 18.0 / 66.8
+   * - north: ``pr_*``, ``nr_*``
+     - 560, 560
+     - 47.4 / 188.1
+     - 26.7 / 39.3
+   * - east: ``dp_*``
+     - 730, 730
+     - 32.0 / 88.0
+     - 21.5 / 30.2
+   * - south: ``apb_*``
+     - 5,000, 5,000
+     - 4,176.5 / 4,596.2
+     - 32.3 / 57.1
+   * - south: ``scan_in``, ``scan_out``, ``test_mode``
+     - half the period of their clock
+     - 201.6 / 157.3
+     - 22.6 / 47.3
+   * - ``rst_n``, ``apb_presetn``
+     - bounded at 1,052.1 ps, no hold check
+     - 538.3 / -
+     - -
+
+The port budgets keep the release's absolute values, so the block's own
+share of each port path is 70 ps shorter than at 891 MHz. ``dp_ready``
+keeps 32.0 ps at SS. In the shift mode every port keeps over 3.9 ns of
+setup at SS and at least 18.0 ps of hold at FF. Sign-off's own worst
+slack of the whole block, on its own extraction, is +33.5 ps of setup at
+SS and +12.0 ps of hold at FF.
+
+Power and leakage. Sign-off's power check runs the workload on the final
+netlist at the grade's period, at TT in the func mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ECO, 891 MHz (run VE1), mW
+     - dme_950 (run KF1), mW
+   * - standard cells, internal and switching
+     - 24.3
+     - 25.1
+   * - standard cells, leakage
+     - 0.018
+     - 0.054
+   * - SRAMs as their Liberty views give them
+     - 28.8
+     - 30.5
+   * - SRAMs, the specification's estimate (3.2 mW for each 256 x 128
+       and 2.14 mW for the 256 x 64 at the grade's clock)
+     - 32.0
+     - 34.1
+   * - total
+     - 85.1
+     - 89.8
+
+The standard cells' leakage at TT triples with the SLVT cells, from 18 to
+54 uW, and stays small beside the SRAM views' 1.42 mW of leakage, which
+is the same in both. Sign-off's leakage figure, SRAMs included, is
+1.47 mW for the grade against 1.44 mW for the ECO.
+
+Static IR drop. The grade keeps the release's grid, and its own drop is
+1.67% on VDD and 1.64% on VSS at 89.8 mW (run KF1), below the ECO's
+2.09%. The ECO's worst point, 14.6 mV on VSS at a leaf clock buffer in
+the channel between the third and fourth cache-bank columns, reads
+8.4 mV in the grade, whose placement puts no clock buffer there; the
+grade's worst points are 11.7 mV on VDD in that channel and 11.5 mV on
+VSS at a leaf clock buffer in the channel between the first and second
+columns. The chip may therefore spend
+up to 1.33% of the supply in its own grid up to the M9 straps. A chip
+grid built to the release's share of 0.91% carries about 6% more
+current under the grade and drops about 0.96%, which leaves the sum at
+about 2.63%, within the 3%.
+
+Vt mix. Of the 53,889 standard cells of the routed grade (taps, fill and
+decap left out), 7.09% are SLVT, 14.04% LVT and 78.87% RVT (the
+project's own check, ``make GRADE=dme_950 grade-check-cells``), against
+the limit of 25% SLVT. None is a cell that the kit update bans.
+
+What differs from release 1.0, as the chip sees it: the period and the
+crossing bound in the SDC, the timing views, the insertion delays above,
+the power and the IR drop. Test is the same: sixteen chains, 15 of 656
+flip-flops on ``clk`` and one of 367 on ``apb_pclk``, shifted at up to
+100 MHz.
 
 Limitations
 -----------

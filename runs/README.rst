@@ -253,6 +253,67 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 9,215 (57.2% with taps and macros)
      - `release`_
+   * - K1
+     - before 6e74115 (working tree)
+     - speed grade: synthesis and placement at 1.0521 ns
+     - +17.9 (ideal clocks)
+     - 0
+     - 
+     - 1 track (estimate)
+     - 
+     - 54.37% with taps and macros, SLVT 4.04%, 0 banned cells
+     - `dme_950_trial`_
+   * - K2
+     - before 6e74115 (working tree)
+     - speed grade: clock tree and routing; stopped at fill (no SLVT fill)
+     - +17.8 (clock tree)
+     - 0
+     - +4.7 (FF)
+     - 
+     - 
+     - 
+     - `dme_950_trial`_
+   * - K3
+     - before 6e74115 (working tree)
+     - speed grade: GDS
+     - -16.4 (extracted)
+     - -113.0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 
+     - `dme_950_trial`_
+   * - K4
+     - 6e74115
+     - speed grade: GDS, port buffers ahead of repair; partial sign-off
+     - +28.8 (extracted); +33.5 (sign-off)
+     - 0
+     - +12.5 (FF); +12.0 (sign-off)
+     - 0
+     - 0
+     - 55.7% with taps and macros, SLVT 7.09%, 0 banned cells
+     - `dme_950_trial`_
+   * - KC1
+     - c600a15
+     - full-frame cycle count of the RTL (3840 x 2160, two frames)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,221,031 and 6,221,632 cycles
+     - `dme_950`_
+
+   * - KF1
+     - c600a15
+     - whole sign-off of the speed grade: PASS
+     - +33.5 (extracted, updated rules)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 8,558 (55.7% with taps and macros), SLVT 7.09%
+     - `dme_950`_
 
 .. _review2: review2.rst
 .. _eco: eco.rst
@@ -260,3 +321,5 @@ reached. Each run's record, where it has one, is linked in the last column.
 .. _signoff: signoff.rst
 .. _route: route.rst
 .. _release: release.rst
+.. _dme_950_trial: dme_950_trial.rst
+.. _dme_950: dme_950.rst

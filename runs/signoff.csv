@@ -29,3 +29,17 @@ dme-eco,setup_slack_ns,0.046778
 dme-eco,synth_cells,42574
 dme-eco,timed_endpoints,44281
 dme-eco,wire_length_um,509730
+dme_950,bench_block_cycles,12
+dme_950,cell_area_um2,8557.89
+dme_950,core_area_um2,42229.7
+dme_950,die_area_um2,44050.3
+dme_950,excepted_endpoints,740
+dme_950,exceptions,10
+dme_950,hold_slack_ns,0.012011
+dme_950,max_delays_ns,1.0521
+dme_950,period_ns,1.0521
+dme_950,power_mw,89.8459
+dme_950,setup_slack_ns,0.033514
+dme_950,synth_cells,44866
+dme_950,timed_endpoints,44281
+dme_950,wire_length_um,476460
