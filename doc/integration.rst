@@ -4,7 +4,8 @@ dme integration notes
 These notes are for the team that puts ``dme`` into the chip. They
 describe the hand-off views of release 1.0 and what the chip level must
 provide and balance, and in their last section the speed grade
-``dme_950``. Ports, streams, registers and resets are specified
+``dme_950`` of release 1.1, whose release sign-off (run VK2) gave the
+figures of its run KF1. Ports, streams, registers and resets are specified
 in the dme interface document, and the design in the dme specification.
 Each figure names the run that made it. Runs V1 (base) and VE1 (ECO) are
 the release sign-off runs of ``runs/release.rst``. ``make eco-figures`` wrote

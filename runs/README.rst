@@ -314,6 +314,36 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,558 (55.7% with taps and macros), SLVT 7.09%
      - `dme_950`_
+   * - V2
+     - 4b4fd04, fresh clone
+     - release 1.1 sign-off of the base: PASS
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `release`_
+   * - VE2
+     - 4b4fd04, fresh clone
+     - release 1.1 sign-off of the ECO: PASS
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 
+     - 0
+     - 9,215 (57.2% with taps and macros)
+     - `release`_
+   * - VK2
+     - 4b4fd04, fresh clone
+     - release 1.1 sign-off of the speed grade: PASS
+     - +33.5 (extracted, updated rules)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 8,558 (55.7% with taps and macros), SLVT 7.09%
+     - `release`_
 
 .. _review2: review2.rst
 .. _eco: eco.rst

@@ -112,3 +112,63 @@ SDC and Liberty views of both hand-off sets, and the integration figures
 of ``make eco-figures``. The two GDS files of each set differ only in the
 dates in their library and structure headers (195 records each); with the
 dates blanked their SHA-256 digests are equal.
+
+Release 1.1
+-----------
+
+Release 1.1 was signed off from a fresh clone of commit 4b4fd04 into an
+empty folder beside the working one, with no ``build`` folder::
+
+  git clone <repository> dme && cd dme
+  make signoff RELEASE=1
+
+The command built the base, the ECO and the speed grade ``dme_950`` to
+GDS with their hand-off views, ran the project's own checks of each, and
+ran ``signoff run ... -j 10 --release`` on each: runs V2 (base), VE2
+(ECO) and VK2 (grade). It ended with exit 0 after 102 minutes on the
+15-core machine (8 threads for the layout, 10 for each sign-off run):
+31 minutes for the base's sign-off, 25 for the ECO's and 24 for the
+grade's, and the rest for the three builds, the full-frame count and the
+checks. Each run's ``record`` check compared every recorded figure with
+``runs/signoff.csv``.
+
+======= ========================================================================
+run     verdict
+======= ========================================================================
+V2      ``SIGNOFF PASS dme-base: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VE2     ``SIGNOFF PASS dme-eco: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+VK2     ``SIGNOFF PASS dme_950: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 16 of 16
+======= ========================================================================
+
+Release 1.0's base and ECO rebuild exactly: runs V2 and VE2 give the
+figures of runs V1 and VE1 to the last digit (setup +34.2 and +46.8 ps,
+hold +12.7 and +12.9 ps, IR 1.89% and 2.09%, power 83.24 and 85.10 mW,
+DRC 0 with 42,487 and 45,890 stock markers, no ECO cell moved or
+removed), although the grade changed the constraints, the floorplan and
+global-route scripts and the settings that they read. Those changes take
+effect only under ``GRADE=dme_950``.
+
+=========================== ============== ==============================
+figure, dme_950             README         run VK2
+=========================== ============== ==============================
+setup slack (SS)            +33.5 ps       +33.5 ps (``dp_ready`` into
+                                           ``u_depth.skid_valid``)
+hold slack (FF)             +12.0 ps       +12.0 ps
+static IR drop              1.67%, 1.64%   1.67% VDD (11.7 mV), 1.64%
+                                           VSS (11.5 mV)
+power on the workload, TT   89.8 mW        89.85 mW
+placed cells                53,889         53,889 (8,557.9 um2, 55.65%)
+frozen against the release  identical      ports, pins, pin order,
+                                           outline and M9: 0 changes
+DRC, stock markers          0, 43,061      0, 43,061
+throughput                  12 cycles      12 cycles per block
+=========================== ============== ==============================
+
+The clone's results equal those of the working build: the routed DEF and
+netlist of all three databases, the grade's hand-off views (netlist,
+SPEF, LEF, both SDC files and both Liberty views) and its full-frame
+figures are identical, so every figure in the README and the records
+holds for the release. No finding came out of the run.
