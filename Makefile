@@ -145,14 +145,16 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(call timed,gds,STREAM_DEF=$(BUILD)/6_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) STREAM_VTS="$(VTS)" \
 	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
 
-# Hand-off views: GDS, netlist, SPEF, abstract, constraints by mode and Liberty at both corners.
-# The Liberty views come from a copy of the constraints without the ports' driving cell, which
-# would otherwise enter every arc of the view once more at the chip level.
+# Hand-off views: GDS, netlist, SPEF, abstract, constraints by mode, and Liberty of the func mode at
+# SS, TT and FF and of the shift mode at SS. The Liberty views come from a copy of the constraints
+# without the ports' driving cell, which would otherwise enter every arc of the view once more at the
+# chip level. Every clock-to-output arc must be faster at each faster corner, which a view written
+# with several corners loaded would not be.
 # $(call handoff_views,folder,layout files without suffix,settings for the layout tool)
 define handoff_views
 @mkdir -p $(1)/views_sdc
 sed '/set_driving_cell/d' constraints/dme_common.sdc > $(1)/views_sdc/dme_common.sdc
-cp constraints/dme_func.sdc $(1)/views_sdc/dme_func.sdc
+cp constraints/dme_func.sdc constraints/dme_shift.sdc $(1)/views_sdc/
 $(call timed,handoff_lef,HANDOFF_VIEW=abstract HANDOFF_CORNER=ss HANDOFF_SDC=constraints/dme_func.sdc \
   $(call handoff_run,$(1),$(2),$(3)))
 $(call timed,handoff_sdc_func,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_func.sdc HANDOFF_CORNER=ss \
@@ -161,12 +163,19 @@ $(call timed,handoff_sdc_shift,HANDOFF_VIEW=constraints HANDOFF_NAME=dme_shift.s
   HANDOFF_SDC=constraints/dme_shift.sdc $(call handoff_run,$(1),$(2),$(3)))
 $(call timed,handoff_lib_ss,HANDOFF_VIEW=timing HANDOFF_CORNER=ss HANDOFF_SDC=$(1)/views_sdc/dme_func.sdc \
   $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_lib_tt,HANDOFF_VIEW=timing HANDOFF_CORNER=tt HANDOFF_SDC=$(1)/views_sdc/dme_func.sdc \
+  $(call handoff_run,$(1),$(2),$(3)))
 $(call timed,handoff_lib_ff,HANDOFF_VIEW=timing HANDOFF_CORNER=ff HANDOFF_SDC=$(1)/views_sdc/dme_func.sdc \
   $(call handoff_run,$(1),$(2),$(3)))
+$(call timed,handoff_lib_shift,HANDOFF_VIEW=timing HANDOFF_CORNER=ss HANDOFF_NAME=dme_shift_ss \
+  HANDOFF_SDC=$(1)/views_sdc/dme_shift.sdc $(call handoff_run,$(1),$(2),$(3)))
+python3 $(FLOW)/check_views.py --report $(1)/views_order.txt ff=$(1)/dme_ff.lib tt=$(1)/dme_tt.lib \
+  ss=$(1)/dme_ss.lib
 cp $(2).gds $(1)/dme.gds
 cp $(2).v $(1)/dme.v
 cp $(2).spef $(1)/dme.spef
-@for view in dme.gds dme.v dme.spef dme.lef dme_func.sdc dme_shift.sdc dme_ss.lib dme_ff.lib; do \
+@for view in dme.gds dme.v dme.spef dme.lef dme_func.sdc dme_shift.sdc dme_ss.lib dme_tt.lib dme_ff.lib \
+  dme_shift_ss.lib; do \
   test -s $(1)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; done
 @ls -l $(1)
 endef
@@ -176,6 +185,12 @@ handoff_run = $(3) HANDOFF_DIR=$(1) HANDOFF_SPEF=$(2).spef STAGE_DB=$(2).odb REP
 HANDOFF := $(BUILD)/handoff
 handoff: $(BUILD)/6_final.gds
 	$(call handoff_views,$(HANDOFF),$(BUILD)/6_final,)
+
+# A fast view that carries the slow view's delays must fail the order check.
+check-views-selftest: handoff
+	@mkdir -p $(SELFTEST)
+	$(call expect_fail,views_slow_as_fast,python3 $(FLOW)/check_views.py --report $(SELFTEST)/views_order.txt \
+	  ff=$(HANDOFF)/dme_ss.lib tt=$(HANDOFF)/dme_tt.lib ss=$(HANDOFF)/dme_ss.lib,not below)
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -335,7 +350,7 @@ early: $(BUILD)/3_2_place.odb
 
 ci-flow: check-placed check-floorplan check-placed-selftest check-floorplan-selftest
 
-.PHONY: all synth floorplan place cts grt route gds handoff early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
+.PHONY: all synth floorplan place cts grt route gds handoff check-views-selftest early equiv equiv-selftest check-placed check-floorplan check-placed-selftest check-floorplan-selftest ci-flow FORCE
 FORCE:
 
 # Vt shares (SLVT at most 25% of the instances) and the count of cells the kit update bans
@@ -378,7 +393,7 @@ ci: model-check function-check ci-flow check-cells check-cells-selftest equiv eq
 SIGNOFF_THREADS := 10
 RELEASE :=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record)
-signoff: handoff check-floorplan check-cells scan-sim xcheck
+signoff: handoff check-views-selftest check-floorplan check-cells scan-sim xcheck
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade

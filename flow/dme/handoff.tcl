@@ -22,7 +22,11 @@ switch $::env(HANDOFF_VIEW) {
     write_sdc -no_timestamp -digits 3 $out/$::env(HANDOFF_NAME)
   }
   timing {
-    write_timing_model -library_name dme_$corner -cell_name dme $out/dme_$corner.lib
+    set library dme_$corner
+    if {[info exists ::env(HANDOFF_NAME)]} {
+      set library $::env(HANDOFF_NAME)
+    }
+    write_timing_model -library_name $library -cell_name dme $out/$library.lib
   }
   default {
     error "handoff: no view named $::env(HANDOFF_VIEW)"
