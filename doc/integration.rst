@@ -56,18 +56,34 @@ both sets. The two sets hold the same files:
        tree: clocks, case analysis, port budgets with their reference
        register, exceptions
      - func, shift
-   * - ``dme_ss.lib``, ``dme_ff.lib``
+   * - ``dme_ss.lib``, ``dme_tt.lib``, ``dme_ff.lib``
      - timing views: setup, hold and clock-to-output arcs at the ports,
        and the clock-tree insertion of ``clk`` and ``apb_pclk``
-     - SS (0.63 V, 100 C) and FF (0.77 V, 0 C), func mode
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), func
+       mode
+   * - ``dme_shift_ss.lib``
+     - timing view of scan shift, with the scan ports' arcs
+     - SS, shift mode
 
 Each Liberty view is written in a timer session with only its own corner
 loaded, because with several corners loaded the fast view would take the
 slow corner's delays. The views are written from a copy of the
 constraints without the ports' driving cell, which would otherwise be
-counted into every arc and counted again by the chip's own drivers. There
-is no typical-corner view and no view of the shift mode: the chip times
-shift with the netlist, the SPEF and ``dme_shift.sdc``.
+counted into every arc and counted again by the chip's own drivers. The
+hand-off target then checks the three func views against each other: every
+clock-to-output arc and clock-tree path must be faster at TT than at SS
+and faster at FF than at TT, which a fast view written with the slow
+corner loaded would fail. The check writes ``views_order.txt`` beside the
+views, and ``make check-views-selftest`` shows it failing on an SS view
+given as the FF one. The shift view holds ``scan_en`` and ``test_mode``
+high by case analysis, as ``dme_shift.sdc`` does, at the tester's 100 MHz.
+
+The TT view gives the chip's typical timing and power analysis the
+block's tree at the typical corner. In the ECO's views (hand-off run H1),
+at the smallest input transition, ``clk`` reaches the block's earliest
+clock pin in 101.3 ps at TT and its latest register in 215.5 ps, between
+the SS (125.2 and 281.4 ps) and FF (88.7 and 180.5 ps) figures of the
+clock section below.
 
 Clocks
 ------
@@ -610,6 +626,7 @@ Limitations
   none in the ECO database, and its self-test finds 10,068 in the base.
 - **Power** leaves glitches out, since the workload's activity comes from
   a run without cell delays.
-- **Views.** There is no Liberty view at the typical corner and none of
-  the shift mode, and no capture mode with ``test_mode`` = 1 is signed
-  off (see Test).
+- **Views.** The sign-off command times the routed block itself and
+  reads none of its Liberty views, so the views rest on the timer that
+  writes them and on the project's order check (hand-off run H1). No
+  capture mode with ``test_mode`` = 1 is signed off (see Test).

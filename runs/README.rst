@@ -344,6 +344,16 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,558 (55.7% with taps and macros), SLVT 7.09%
      - `release`_
+   * - H1
+     - ea3ba58
+     - hand-off views of base, ECO and grade, with TT and shift views
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release`_
 
 .. _review2: review2.rst
 .. _eco: eco.rst

@@ -172,3 +172,37 @@ netlist of all three databases, the grade's hand-off views (netlist,
 SPEF, LEF, both SDC files and both Liberty views) and its full-frame
 figures are identical, so every figure in the README and the records
 holds for the release. No finding came out of the run.
+
+After release 1.1: views at TT and of the shift mode
+----------------------------------------------------
+
+Run H1 (commit ea3ba58) wrote the hand-off views of the three routed
+databases again with ``make handoff``, ``make eco-handoff`` and ``make
+GRADE=dme_950 handoff``, which now add a func view at TT
+(``dme_tt.lib``, 0.70 V, 25 C) and a shift view at SS
+(``dme_shift_ss.lib``), each from a timer session of its own, and then
+check the order of the three func views. The databases were not rebuilt,
+and the SS and FF views came out as before: in the ECO's, ``clk`` reaches
+its earliest clock pin in 125.2 ps at SS and 88.7 ps at FF and its latest
+register in 281.4 and 180.5 ps, as in run VE1.
+
+=================== =============== =============== ===============
+``clk`` tree, TT    base            ECO             dme_950
+=================== =============== =============== ===============
+earliest pin (min)  98.2 ps         101.3 ps        99.7 ps
+latest flop (max)   209.6 ps        215.5 ps        210.6 ps
+=================== =============== =============== ===============
+
+The table gives the rising edge at the smallest input transition. All
+three sets passed the order check with 332 delay arcs in each view. The
+closest pair was the earliest clock path at FF against TT on the falling
+edge: 92.0 against 104.0 ps in the base, 95.1 against 107.4 ps in the
+ECO, and on the rising edge 86.2 against 99.7 ps in the grade. The
+self-test gave the base's SS view as its FF view, and the check failed on
+all 332 arcs and on the library name, with lines such as::
+
+    FAULT wf_ready from clk (rising_edge, rise): 550.34 ps at ff, not below 386.02 ps at tt
+    FAULT build/flow/handoff/dme_ss.lib: library dme_ss, expected dme_ff
+
+The sign-off command reads none of these views, so nothing of the
+sign-off changes, and no sign-off was run for H1.
