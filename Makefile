@@ -379,9 +379,13 @@ model-check:
 function-check:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
 
+# Proofs that the two mutants which survive sign-off's mutation check change no output. Their
+# self-test takes about 20 minutes and is left out of CI.
+include tests/formal/rules.mk
+
 # The README's test command
 ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
-  xcheck xcheck-selftest ci-grade
+  xcheck xcheck-selftest mutant-proofs ci-grade
 
 .PHONY: model-check function-check ci
 
