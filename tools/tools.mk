@@ -16,6 +16,9 @@ PNR = PNR_OPTIONS=tools/pnr_options.tcl laypnr -exit -no_splash -threads $(THREA
 # Equivalence of the placed netlist with the RTL
 EQUIV = tools/equiv.sh
 
+# Equivalence from reset of the RTL against a netlist of the RTL with one mutant
+MUTANT_EQUIV = tools/mutant_equiv.sh
+
 # Simulation in four states, from X
 # $(call SIM_RTL,top,sources,library files,plusargs). Modules of the library files are taken only
 # where the sources use them. Gate-level runs leave out the cell models' specify blocks, whose
