@@ -383,6 +383,30 @@ function-check:
 # self-test takes about 20 minutes and is left out of CI.
 include tests/formal/rules.mk
 
+# The whole block from reset against a netlist of the RTL with one mutant of tests/formal/mutate.py, or
+# with none (MUTANT=none): make mutant-equiv MUTANT=fetch_row7_stuck1. Only an equivalent verdict passes.
+MUTANT :=
+MUTANT_UNSET := coupled
+MUTANT_BUDGET := 1800
+MUTANT_THREADS := 4
+MUTANT_DIR = build/mutant_equiv/$(MUTANT)
+mutant-equiv: LOGS = $(MUTANT_DIR)/logs
+mutant-equiv:
+	@test -n "$(MUTANT)" || { echo "mutant-equiv: give MUTANT=name, or none"; exit 1; }
+	@mkdir -p $(MUTANT_DIR)/rtl $(MUTANT_DIR)/synth $(MUTANT_DIR)/logs
+	@if [ "$(MUTANT)" = none ]; then echo "$(RTL)" > $(MUTANT_DIR)/rtl/files; else \
+	  file=$$(python3 -c "import sys; sys.path.insert(0, 'tests/formal'); import mutate; print(mutate.MUTANTS['$(MUTANT)'][0])") && \
+	  python3 tests/formal/mutate.py $(MUTANT) $(MUTANT_DIR)/rtl/$$(basename $$file) && \
+	  echo "$(RTL)" | sed "s|$$file|$(MUTANT_DIR)/rtl/$$(basename $$file)|" > $(MUTANT_DIR)/rtl/files; fi
+	$(call timed,mutant_synth,SYNTH_OUT=$(MUTANT_DIR)/synth SYNTH_THREADS=$(MUTANT_THREADS) \
+	  SYNTH_SDC=constraints/dme_func.sdc SYNTH_RTL="$$(cat $(MUTANT_DIR)/rtl/files)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	  SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_FLAT))
+	$(call timed,mutant_equiv,MUTANT_EQUIV_DIR=$(MUTANT_DIR)/equiv MUTANT_NETLIST=$(MUTANT_DIR)/synth/dme.v \
+	  MUTANT_STAGES=$(MUTANT_DIR)/synth/stages EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" \
+	  EQUIV_THREADS=$(MUTANT_THREADS) MUTANT_UNSET=$(MUTANT_UNSET) MUTANT_BUDGET=$(MUTANT_BUDGET) $(MUTANT_EQUIV))
+
+.PHONY: mutant-equiv
+
 # The README's test command
 ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
   xcheck xcheck-selftest mutant-proofs ci-grade

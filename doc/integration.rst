@@ -617,10 +617,12 @@ Limitations
   ``scan_en`` = 0 and without the scan outputs; sign-off's RTL check
   rests 133 of 32,232 compare points of the base (run V1) on 20,000
   random cycles rather than a proof.
-- **Two mutants survive** sign-off's mutation check, and by our reading
-  of the RTL no test can catch either: ``new_block`` in the record unit is
-  redundant where it is read, and the reset value of the core's copy of
-  the frame width is never used (``runs/signoff.rst``).
+- **Two mutants survive** sign-off's mutation check, and formal proofs
+  show that neither can change an output: ``new_block`` in the record
+  unit is redundant where it is read, and the reset value of the core's
+  copy of the frame width is never used (runs M3 and M4,
+  ``runs/formal.rst``). One step of the second proof's composition rests
+  on a written argument.
 - **Banned cells.** Sign-off computes no count of the cells that the kit
   update bans; the project's own check (``make eco-check-cells``) finds
   none in the ECO database, and its self-test finds 10,068 in the base.

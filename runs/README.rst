@@ -355,6 +355,9 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 
      - `release`_
 
+The formal proofs of the two surviving mutants (runs M1 to M8) are
+recorded in `formal`_; they are not runs of the flow.
+
 .. _review2: review2.rst
 .. _eco: eco.rst
 .. _trial_placement: trial_placement.rst
@@ -363,3 +366,4 @@ reached. Each run's record, where it has one, is linked in the last column.
 .. _release: release.rst
 .. _dme_950_trial: dme_950_trial.rst
 .. _dme_950: dme_950.rst
+.. _formal: formal.rst

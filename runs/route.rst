@@ -25,15 +25,15 @@ of the tree's first buffer gave 44 ps at FF for the far pairs, short of
 the 50 ps target, so the registers' side got one more buffer at the root
 (about 20 ps more latency for every register). That one was kept.
 
-============================================= =========== ===========
-after the tree and repair (run C1)            SS          FF
-============================================= =========== ===========
-clk mean latency / skew (ps)                  281.1 / 16.2 179.3 / 16.1
-pclk mean latency / skew (ps)                 131.2 / 8.1  82.7 / 4.0
-SRAM clock ahead of the clk mean (ps)         108.6-134.5  59.3-74.9
-setup WNS / TNS (ps)                          +34.0 / 0    +208.2 / 0
-hold WNS / TNS (ps)                           +8.2 / 0     +5.9 / 0
-============================================= =========== ===========
+============================================= ============= =============
+after the tree and repair (run C1)            SS            FF
+============================================= ============= =============
+clk mean latency / skew (ps)                  281.1 / 16.2  179.3 / 16.1
+pclk mean latency / skew (ps)                 131.2 / 8.1   82.7 / 4.0
+SRAM clock ahead of the clk mean (ps)         108.6-134.5   59.3-74.9
+setup WNS / TNS (ps)                          +34.0 / 0     +208.2 / 0
+hold WNS / TNS (ps)                           +8.2 / 0      +5.9 / 0
+============================================= ============= =============
 
 Of 1,262 hold buffers, 883 sit on input ports (their minimum input delay
 is 0 from the mean clock arrival) and 294 on scan inputs; none is on an
@@ -66,16 +66,16 @@ alone made 550,000 instances; decap cells from DECAPx10 down first made
 89,966, and the router's checker still finds no violation with them in
 place.
 
-========================================= =========== ===========
-after routing and extraction (run R1)     SS          FF
-========================================= =========== ===========
-func setup WNS / TNS (ps)                 +21.7 / 0   +185.2 / 0
-func hold WNS / TNS (ps)                  +26.5 / 0   +4.0 / 0
-shift setup WNS (ps)                      +576.9      +846.1
-shift hold WNS (ps)                       +26.5       +4.0
-clk mean latency / skew (ps)              261.4 / 18.3 165.8 / 14.9
-SRAM clock ahead of the clk mean (ps)     109.6-129.0 61.3-72.6
-========================================= =========== ===========
+========================================= ============= =============
+after routing and extraction (run R1)     SS            FF
+========================================= ============= =============
+func setup WNS / TNS (ps)                 +21.7 / 0     +185.2 / 0
+func hold WNS / TNS (ps)                  +26.5 / 0     +4.0 / 0
+shift setup WNS (ps)                      +576.9        +846.1
+shift hold WNS (ps)                       +26.5         +4.0
+clk mean latency / skew (ps)              261.4 / 18.3  165.8 / 14.9
+SRAM clock ahead of the clk mean (ps)     109.6-129.0   61.3-72.6
+========================================= ============= =============
 
 The final netlist holds 4,015 hold buffers (1,346 on input ports and
 2,388 on scan inputs).
@@ -104,16 +104,16 @@ last change (commit 1507dd4), and ``make gds`` rebuilt the layout from
 synthesis (commit 1dbbcbb). The floorplan came out the same to the
 nanometre: a core of 172.53 x 243.27 um at 52.99%.
 
-============================================= ============ ============
-run                                           SS           FF
-============================================= ============ ============
-C2 setup / hold WNS after the tree (ps)       +44.9 / +9.9 +202.0 / +6.3
-G2 hold WNS before repair (ps)                -14.9        -17.0
-G2 setup / hold WNS after repair (ps)         +44.1 / +35.7 +192.2 / +16.0
-R2 setup / hold WNS, extracted (ps)           +46.2 / +19.4 +194.7 / +4.4
-R2 clk mean latency / skew (ps)               253.4 / 20.9 157.7 / 14.9
-R2 SRAM clock ahead of the clk mean (ps)      104.3-128.1  57.0-71.2
-============================================= ============ ============
+============================================= ============== ==============
+run                                           SS             FF
+============================================= ============== ==============
+C2 setup / hold WNS after the tree (ps)       +44.9 / +9.9   +202.0 / +6.3
+G2 hold WNS before repair (ps)                -14.9          -17.0
+G2 setup / hold WNS after repair (ps)         +44.1 / +35.7  +192.2 / +16.0
+R2 setup / hold WNS, extracted (ps)           +46.2 / +19.4  +194.7 / +4.4
+R2 clk mean latency / skew (ps)               253.4 / 20.9   157.7 / 14.9
+R2 SRAM clock ahead of the clk mean (ps)      104.3-128.1    57.0-71.2
+============================================= ============== ==============
 
 The tree took 1,497 hold buffers, none on an SRAM input. Global routing
 ended with no overflow (15.1% usage), and detailed routing with no

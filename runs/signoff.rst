@@ -171,6 +171,10 @@ misses of the testbench:
   first frame and reads the width only in a frame, so no reset value of
   it is ever used.
 
+After release 1.1, runs M3 and M4 of the record Formal proofs of the
+surviving mutants turned both readings into proofs by induction: neither
+mutant can change an output of the block (``make mutant-proofs``).
+
 ``make signoff`` on commit e89587d then ran both variants in one command,
 with the project's own checks and the hand-off views of both databases.
 It gave SIGNOFF PASS for the base and for the ECO again, with the same
