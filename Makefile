@@ -409,12 +409,13 @@ mutant-equiv:
 
 # The README's test command
 ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
-  xcheck xcheck-selftest mutant-proofs ci-grade
+  xcheck xcheck-selftest mutant-proofs ci-grade ci-rev1 mutant-proofs-rev1
 
 .PHONY: model-check function-check ci
 
-# Whole sign-off from a clean checkout: the layout to GDS and its hand-off views, the project's own
-# checks, and the sign-off command on every check, with its figures recorded under runs/
+# Whole sign-off from a clean checkout: the base, the ECO, the grade, the spare database and revision 1
+# to GDS with their hand-off views, the project's own checks, and the sign-off command on every check,
+# with its figures recorded under runs/
 # make signoff RELEASE=1 runs the sign-off command with its release bars, under which nothing may be
 # open. A release compares its figures with the committed runs/signoff.csv, which the command will not
 # rewrite in the same run, so --record goes only with a run that is not a release.
@@ -425,6 +426,8 @@ signoff: handoff check-views-selftest check-floorplan check-cells scan-sim xchec
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) signoff-eco
 	$(MAKE) signoff-grade
+	$(MAKE) signoff-spare
+	$(MAKE) signoff-rev1
 
 # The ECO on the signed-off base, its own checks, its hand-off views, the figures of the integration
 # notes and its whole sign-off
@@ -654,3 +657,220 @@ frame-cycles-selftest: $(FRAME_MODEL)
 	$(call frame_expect_fail,frame_extra_beat,+height=8 +extra_dp=1,dp beat 1920 of frame 0 has sof 1)
 
 .PHONY: frame-cycles frame-cycles-selftest
+
+# Revision 1
+#
+# The released RTL, model, testbench and cases are copied to build/rev1 and the patches of
+# eco/rev1 applied to the copies, so that the released files stay as they are. The patched
+# generator then writes the revision's cases beside the released ones, which must come out
+# unchanged.
+REV1 := build/rev1
+REV1_PATCHES := $(sort $(wildcard eco/rev1/*.patch))
+REV1_COPIED := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard tests/cases/*/*)
+REV1_RTL := $(addprefix $(REV1)/,$(RTL))
+
+$(REV1)/sources.stamp: FORCE
+	$(call stamp,$(REV1_COPIED) $(REV1_PATCHES),)
+
+$(REV1)/sources.done: $(REV1)/sources.stamp
+	@test -n "$(REV1_PATCHES)" || { echo "rev1: no patches in eco/rev1"; exit 1; }
+	rm -rf $(REV1)/rtl $(REV1)/tb $(REV1)/model $(REV1)/tests
+	mkdir -p $(REV1)/tests
+	cp -r rtl tb model $(REV1)/
+	cp -r tests/cases $(REV1)/tests/
+	for patch in $(REV1_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -s -d $(REV1) < $$patch || exit 1; done
+	python3 $(REV1)/model/gen_cases.py
+	for case in tests/cases/*/; do diff -r $$case $(REV1)/$$case || { echo "rev1: released case $$case changed"; exit 1; }; done
+	touch $@
+
+rev1-sources: $(REV1)/sources.done
+
+# Revision 1 in CI: the patched model's tests and cases, and sign-off's function checks on the
+# patched copies
+ci-rev1: $(REV1)/sources.done
+	python3 -m pytest -q -p no:cacheprovider $(REV1)/model
+	python3 $(REV1)/model/gen_cases.py --check
+	signoff run signoff/dme_rev1.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-function-rev1
+
+.PHONY: rev1-sources ci-rev1
+
+# Spare cells in the routed ECO database
+#
+# Clusters of spare cells on a grid over the standard-cell area and by the register unit and the
+# depth packing, placed in the gaps with every cell of the ECO locked, tied, clocked from the
+# nearest ungated leaf, stitched into the chains of their own clock and made dont_touch.
+SPARE := build/spare
+SPARE_REPORTS := $(SPARE)/reports
+SPARE_FLOW := flow/spare
+SPARE_PNR = FLOW_HOME=$(abspath $(KIT_UPDATE)) REPORTS=$(SPARE_REPORTS) RESULTS=$(SPARE) $(PNR)
+SPARE_PLAN_ARGS := --pitch-x 32 --pitch-y 28 --reach 20 --local regs_pclk 3 pclk --local depth_pack 4 clk
+
+$(SPARE)/geometry.stamp: $(ECO)/eco_final.gds FORCE
+	$(call stamp,$(ECO)/eco_final.def $(SPARE_FLOW)/geometry.tcl $(FLOW)/settings.tcl,$(THREADS))
+
+$(SPARE)/geometry.txt: $(SPARE)/geometry.stamp
+	$(call timed,spare_geometry,STAGE_DB=$(ECO)/eco_final.odb GEOMETRY=$@ $(SPARE_PNR) $(SPARE_FLOW)/geometry.tcl)
+
+$(SPARE)/plan.txt: $(SPARE)/geometry.txt $(SPARE_FLOW)/plan.py Makefile
+	python3 $(SPARE_FLOW)/plan.py $(SPARE)/geometry.txt $(SPARE_PLAN_ARGS) --out $@ | tee $(SPARE_REPORTS)/plan.txt
+
+$(SPARE)/insert.stamp: $(SPARE)/plan.txt FORCE
+	$(call stamp,$(ECO)/eco_final.def $(SPARE)/plan.txt $(BUILD)/1_synth.syncs $(SPARE_FLOW)/insert.tcl $(ECO_SETUP),$(THREADS))
+
+$(SPARE)/8_1_insert.odb: $(SPARE)/insert.stamp
+	$(call timed,spare_insert,STAGE_DB=$(ECO)/eco_final.odb SPARE_PLAN=$(SPARE)/plan.txt SYNC_LIST=$(BUILD)/1_synth.syncs \
+	  $(SPARE_PNR) $(SPARE_FLOW)/insert.tcl)
+	python3 $(SPARE_FLOW)/plan.py $(SPARE)/geometry.txt --placed $(SPARE_REPORTS)/spare_cells.txt \
+	  --out $(SPARE_REPORTS)/clusters_placed.txt | tee -a $(SPARE_REPORTS)/plan.txt
+
+$(SPARE)/finish.stamp: $(SPARE)/8_1_insert.odb FORCE
+	$(call stamp,$(SPARE)/8_1_insert.odb $(SPARE_FLOW)/finish.tcl $(ECO_SETUP),$(THREADS))
+
+$(SPARE)/spare_final.odb: $(SPARE)/finish.stamp
+	$(call timed,spare_finish,STAGE_DB=$(SPARE)/8_1_insert.odb $(SPARE_PNR) $(SPARE_FLOW)/finish.tcl)
+
+$(SPARE)/gds.stamp: $(SPARE)/spare_final.odb FORCE
+	$(call stamp,$(SPARE)/spare_final.def $(FLOW)/stream.py,$(KIT))
+
+$(SPARE)/spare_final.gds: $(SPARE)/gds.stamp
+	$(call timed,spare_gds,STREAM_DEF=$(SPARE)/spare_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
+	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
+
+$(SPARE)/geometry.txt $(SPARE)/plan.txt $(SPARE)/8_1_insert.odb $(SPARE)/spare_final.odb $(SPARE)/spare_final.gds: \
+  LOGS := $(SPARE)/logs
+
+spare: $(SPARE)/spare_final.gds
+
+.PHONY: spare
+
+# The spare database's own checks: chains, cells, shift simulation and equivalence with the RTL
+SPARE_CHECK_FLOORPLAN = STAGE_DB=$(1) CHECK_STAGE=placed SYNC_LIST=$(BUILD)/1_synth.syncs FLOW_HOME=$(abspath $(KIT_UPDATE)) \
+  $(PNR) $(FLOW)/check_floorplan.tcl
+SPARE_SIM_BUILD := $(SPARE)/s
+
+spare-checks: $(SPARE)/spare_final.gds $(LVT_MODELS)
+	$(call timed,spare_chains,$(call SPARE_CHECK_FLOORPLAN,$(SPARE)/spare_final.odb))
+	$(call CHECK_CELLS,$(SPARE)/spare_final.def,$(SPARE_REPORTS)/spare_cells_check.txt) --max-banned 0
+	$(call sim_run,scan_sim_spare,$(call SCAN_SIM,$(SPARE)/spare_final.v,$(SPARE_REPORTS)/scan_chains.txt),scan shift passed)
+
+spare-checks: LOGS := $(SPARE)/logs
+spare-checks: SIM_BUILD := $(SPARE_SIM_BUILD)
+
+.PHONY: spare-checks
+
+# Revision 1: synthesized from the patched copies, the reference of the patch and of sign-off's
+# equivalence, then the patch of eco/rev1/layout.tcl on the spare database in metal and via
+# layers only. Every net outside the change is held as special wiring while the router routes
+# the changed nets, whose wiring is then spliced into the patched DEF.
+REV1_REPORTS := $(REV1)/reports
+REV1_FLOW := flow/rev1
+REV1_PNR = FLOW_HOME=$(abspath $(KIT_UPDATE)) REPORTS=$(REV1_REPORTS) RESULTS=$(REV1) $(PNR)
+
+$(REV1)/synth.stamp: $(REV1)/sources.done FORCE
+	$(call stamp,$(REV1_RTL) $(SDC) tools/synth.tcl tools/tools.mk,$(DONT_USE) $(VTS) $(THREADS))
+
+$(REV1)/1_synth.v: $(REV1)/synth.stamp
+	@mkdir -p $(REV1)/synth
+	$(call timed,rev1_synth,SYNTH_OUT=$(REV1)/synth SYNTH_THREADS=$(THREADS) SYNTH_SDC=constraints/dme_func.sdc \
+	  SYNTH_RTL="$(REV1_RTL)" SYNTH_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" $(SYNTH_FLAT))
+	cp $(REV1)/synth/dme.v $@
+
+$(REV1)/patch.stamp: $(SPARE)/spare_final.gds FORCE
+	$(call stamp,$(SPARE)/spare_final.def eco/rev1/layout.tcl $(REV1_FLOW)/patch.tcl $(ECO_SETUP),$(THREADS))
+
+$(REV1)/9_1_patch.def: $(REV1)/patch.stamp
+	@mkdir -p $(REV1_REPORTS)
+	$(call timed,rev1_patch,STAGE_DB=$(SPARE)/spare_final.odb PATCH=eco/rev1/layout.tcl $(REV1_PNR) $(REV1_FLOW)/patch.tcl)
+
+$(REV1)/9_2_routed.def: $(REV1)/9_1_patch.def $(REV1_FLOW)/held_nets.py $(REV1_FLOW)/route.tcl $(FLOW)/settings.tcl
+	python3 $(REV1_FLOW)/held_nets.py hold $(REV1)/9_1_patch.def $(REV1)/rev1_nets.txt \
+	  --tech-lef $(KIT_COPY)/lef/asap7_tech_1x_201209.lef --out $(REV1)/9_2_held.def
+	$(call timed,rev1_route,HELD_DEF=$(REV1)/9_2_held.def ROUTED_DEF=$@ $(REV1_PNR) $(REV1_FLOW)/route.tcl)
+
+$(REV1)/rev1_final.def: $(REV1)/9_2_routed.def
+	python3 $(REV1_FLOW)/held_nets.py splice $(REV1)/9_1_patch.def $(REV1)/9_2_routed.def $(REV1)/rev1_nets.txt --out $@
+
+$(REV1)/rev1_final.odb: $(REV1)/rev1_final.def $(REV1_FLOW)/load.tcl $(REV1_FLOW)/finish.tcl $(ECO_SETUP)
+	$(call timed,rev1_load,FINAL_DEF=$(REV1)/rev1_final.def FINAL_DB=$@ $(REV1_PNR) $(REV1_FLOW)/load.tcl)
+	$(call timed,rev1_finish,STAGE_DB=$@ $(REV1_PNR) $(REV1_FLOW)/finish.tcl)
+
+$(REV1)/rev1_final.gds: $(REV1)/rev1_final.odb $(FLOW)/stream.py
+	$(call timed,rev1_gds,STREAM_DEF=$(REV1)/rev1_final.def STREAM_GDS=$@ STREAM_KIT=$(KIT) \
+	  STREAM_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" klayout -zz -r $(FLOW)/stream.py)
+
+$(REV1)/1_synth.v $(REV1)/9_1_patch.def $(REV1)/9_2_routed.def $(REV1)/rev1_final.odb $(REV1)/rev1_final.gds: \
+  LOGS := $(REV1)/logs
+
+rev1: $(REV1)/1_synth.v $(REV1)/rev1_final.gds
+
+# Revision 1's own checks: chains, cells and shift simulation
+rev1-checks: rev1 $(LVT_MODELS)
+	$(call timed,rev1_chains,$(call SPARE_CHECK_FLOORPLAN,$(REV1)/rev1_final.odb))
+	$(call CHECK_CELLS,$(REV1)/rev1_final.def,$(REV1_REPORTS)/rev1_cells_check.txt) --max-banned 0
+	$(call sim_run,scan_sim_rev1,$(call SCAN_SIM,$(REV1)/rev1_final.v,$(SPARE_REPORTS)/scan_chains.txt),scan shift passed)
+
+# The patched netlist against the revision 1 RTL in the equivalence checker. It finds no partner for
+# the spare flip-flops and gives no answer (tools/README.rst), so sign-off's equiv and rtl checks
+# carry the proof and this target is not part of rev1-checks. Only an equivalent verdict passes.
+rev1-equiv: rev1
+	@mkdir -p $(REV1)/equiv_input
+	STAGE_DB=$(REV1)/rev1_final.odb NETLIST_OUT=$(REV1)/equiv_input/dme.v FLOW_HOME=$(abspath $(KIT_UPDATE)) $(PNR) \
+	  $(FLOW)/equiv_netlist.tcl > $(REV1)/logs/equiv_netlist.log 2>&1
+	$(call timed,rev1_equiv,EQUIV_DIR=$(REV1)/equiv EQUIV_NETLIST=$(REV1)/equiv_input/dme.v EQUIV_STAGES=$(REV1)/synth/stages \
+	  EQUIV_RTL="$(REV1_RTL)" EQUIV_LIBS="$(CELL_LIBS) $(MACRO_LIBS)" EQUIV_THREADS=$(THREADS) $(EQUIV))
+
+rev1-checks rev1-equiv: LOGS := $(REV1)/logs
+rev1-checks: SIM_BUILD := $(REV1)/s
+
+.PHONY: rev1 rev1-checks rev1-equiv
+
+# Picture of the spare clusters, with the spares that revision 1 uses marked
+PICTURE_LEFS := $(foreach vt,$(VTS),$(KIT_COPY)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(KIT_COPY)/lef/$(macro).lef)
+spare-picture: $(SPARE)/spare_final.gds $(REV1)/9_1_patch.def
+	klayout -zz -rd def=$(SPARE)/spare_final.def -rd lefs="$(PICTURE_LEFS)" -rd plan=$(SPARE)/plan.txt -rd reach=20 \
+	  -rd used=$(REV1_REPORTS)/rev1_patch.txt -rd out=$(SPARE_REPORTS)/spare_clusters.png -r $(SPARE_FLOW)/picture.py
+
+# Hand-off views of the spare and revision 1 databases, read with the updated kit
+spare-handoff: $(SPARE)/spare_final.gds
+	$(call handoff_views,$(SPARE)/handoff,$(SPARE)/spare_final,FLOW_HOME=$(abspath $(KIT_UPDATE)))
+
+rev1-handoff: $(REV1)/rev1_final.gds
+	$(call handoff_views,$(REV1)/handoff,$(REV1)/rev1_final,FLOW_HOME=$(abspath $(KIT_UPDATE)))
+
+spare-handoff: LOGS := $(SPARE)/logs
+rev1-handoff: LOGS := $(REV1)/logs
+
+# Whole sign-off of the spare database and of revision 1, after their own checks
+signoff-spare: kit-update spare-checks spare-handoff
+	signoff run $(SIGNOFF_CONFIG) -D variant=spare $(SIGNOFF_FLAGS)
+
+signoff-rev1: kit-update rev1-checks rev1-handoff spare-picture
+	signoff run signoff/dme_rev1.toml $(SIGNOFF_FLAGS)
+
+.PHONY: spare-picture spare-handoff rev1-handoff signoff-spare signoff-rev1
+
+# Figures of the integration notes from the spare and revision 1 databases, one corner and one mode
+# a session, with the updated kit
+# $(call db_figures,folder,layout files without suffix)
+define db_figures
+@mkdir -p $(1)/figures
+$(foreach corner_mode,ss_func ff_func ss_shift ff_shift,$(call timed,figures_$(corner_mode),FLOW_HOME=$(abspath $(KIT_UPDATE)) \
+  FIGURES_CORNER=$(word 1,$(subst _, ,$(corner_mode))) FIGURES_MODE=$(word 2,$(subst _, ,$(corner_mode))) \
+  FIGURES_REPORT=$(1)/figures/$(corner_mode).txt FIGURES_SPEF=$(2).spef STAGE_DB=$(2).odb REPORTS=$(1)/reports \
+  RESULTS=$(1) $(PNR) $(FLOW)/integration.tcl)
+)
+endef
+
+spare-figures: $(SPARE)/spare_final.gds
+	$(call db_figures,$(SPARE),$(SPARE)/spare_final)
+
+rev1-figures: $(REV1)/rev1_final.gds
+	$(call db_figures,$(REV1),$(REV1)/rev1_final)
+
+spare-figures: LOGS := $(SPARE)/logs
+rev1-figures: LOGS := $(REV1)/logs
+
+.PHONY: spare-figures rev1-figures
