@@ -197,6 +197,93 @@ unmutated RTL equal to its netlist in 25 s and found the difference of
 two designs' registers. That is why the proofs above run on open tools
 and at the scope of the units.
 
+Revision 1
+----------
+
+Revision 1 adds ``CTRL.depth_invert``: three flops in ``dme_regs``, the
+last of which drives the new output ``cfg_depth_invert``, a new input of
+``dme_depth``, and their wiring in ``dme``. Its RTL exists as patched
+copies, which ``make rev1-sources`` writes to ``build/rev1/rtl`` from
+``rtl`` and ``eco/rev1/rtl.patch``. The sign-off's mutation check leaves
+the same two survivors in them, at ``dme_rec.sv:388``, in a file that the
+patch does not touch, and at ``dme_regs.sv:701``, eight lines below its
+place in ``rtl``.
+
+``prove.sh`` takes the RTL folder from ``FORMAL_RTL``, ``rtl`` unless
+given. ``make mutant-proofs-rev1`` makes ``rev1-sources`` and runs the
+three proofs on ``build/rev1/rtl``, with their output under
+``build/formal/rev1``; ``make mutant-proofs-rev1-selftest`` does the same
+for the self-tests, and ``make formal-rev1-PROOF`` runs one of them.
+``mutate.py`` keeps the line numbers of ``rtl``. In a patched copy it
+follows each edited line through the patch by a diff with ``rtl``, and
+stops if the patch changed the line or if the expected text is not found
+exactly once, on the line it maps to. The edit of survivor 20 lands on
+line 705 of the copy (697 in ``rtl``), that of regs20_selftest on line 727
+(718). A missing folder, a changed line and a changed connection of
+``u_rec`` in ``dme.sv`` were each seen to stop ``prove.sh`` before the
+proof.
+
+No harness needed a change. ``miter.py`` takes the ports and flops of each
+copy from its netlist, so regs20 compares ``cfg_depth_invert`` with the
+other outputs and the new flops with the other state: 25 outputs instead
+of 24, and 590 flop bits per copy instead of 587. rec18 and core20 read
+only units that the patch does not change, and ``wiring.py`` compares
+their scopes with ``build/rev1/rtl/dme.sv``. The composition for survivor
+20 holds as before: the new input of ``dme_depth`` is an output of
+``dme_regs`` other than ``cfg_width``, a register, and regs20 proves it
+equal in every cycle.
+
+Run M9 repeated ``make mutant-proofs`` on the released RTL (c9513ee) with
+these files: PASS, PASS and PASS in 39, 12 and 21 s, 72 s in all. Its
+miters, harnesses and mutants are the same as those of the files before.
+Run M10 gave the proofs the revision 1 copies, and run M11 the self-tests,
+with regs20_selftest running at the same time as the three others, which
+ran one after the other::
+
+  make mutant-proofs-rev1
+  make formal-rev1-regs20_selftest
+  make formal-rev1-rec18_selftest formal-rev1-rec18_outputs \
+    formal-rev1-core20_selftest
+
+.. list-table::
+   :header-rows: 1
+
+   * - proof or self-test
+     - run
+     - result
+     - time
+   * - rec18
+     - M10
+     - PASS
+     - 34 s
+   * - regs20
+     - M10
+     - PASS
+     - 10 s
+   * - core20
+     - M10
+     - PASS
+     - 16 s
+   * - rec18_selftest
+     - M11
+     - FAIL in step 9
+     - 64 s
+   * - rec18_outputs
+     - M11
+     - FAIL in step 10
+     - 29 s
+   * - regs20_selftest
+     - M11
+     - FAIL in step 141
+     - 728 s
+   * - core20_selftest
+     - M11
+     - FAIL in step 3
+     - 19 s
+
+M10 took 61 s in all. Each self-test of M11 failed in the same step and
+on the same assertions as in run M4.
+
 What is not covered
 -------------------
 

@@ -1,14 +1,20 @@
 #!/usr/bin/env bash
 # Build one miter of the original and a mutated RTL and run its proof
-# usage: prove.sh PROOF, with FORMAL (output folder) and FORMAL_JOBS in the environment
+# usage: prove.sh PROOF, with FORMAL (output folder), FORMAL_RTL (RTL folder, rtl unless given)
+# and FORMAL_JOBS in the environment
 set -euo pipefail
 
 proof=$1
 formal=${FORMAL:-build/formal}
+rtl_folder=${FORMAL_RTL:-rtl}
 jobs=${FORMAL_JOBS:-4}
 out=$formal/$proof
 
-units="rtl/dme_sync.sv rtl/dme_clock_gate.sv rtl/dme_sram_256x128.sv rtl/dme_sram_256x64.sv"
+if [[ ! -f $rtl_folder/dme.sv ]]; then
+  echo "prove.sh: no RTL in $rtl_folder" >&2
+  exit 2
+fi
+units="$rtl_folder/dme_sync.sv $rtl_folder/dme_clock_gate.sv $rtl_folder/dme_sram_256x128.sv $rtl_folder/dme_sram_256x64.sv"
 defines=""
 properties=""
 expect=pass
@@ -18,8 +24,8 @@ failing=""
 case $proof in
   rec18 | rec18_selftest | rec18_outputs)
     top=rec_scope
-    rtl="rtl/dme_ctrl.sv rtl/dme_rec.sv"
-    mutated=rtl/dme_rec.sv
+    rtl="$rtl_folder/dme_ctrl.sv $rtl_folder/dme_rec.sv"
+    mutated=$rtl_folder/dme_rec.sv
     mutant=fetch_row7_stuck1
     properties=tests/formal/rec18.vh
     task=kind
@@ -42,8 +48,8 @@ case $proof in
     ;;
   regs20 | regs20_selftest)
     top=dme_regs
-    rtl="rtl/dme_regs.sv"
-    mutated=rtl/dme_regs.sv
+    rtl="$rtl_folder/dme_regs.sv"
+    mutated=$rtl_folder/dme_regs.sv
     mutant=core_width_reset_bit7
     properties=tests/formal/regs20.vh
     task=multiclock
@@ -61,7 +67,8 @@ case $proof in
     ;;
   core20 | core20_selftest)
     top=core_scope
-    rtl="rtl/dme_ctrl.sv rtl/dme_rec.sv rtl/dme_wcache.sv rtl/dme_cwin.sv rtl/dme_cand.sv rtl/dme_sad.sv"
+    rtl="$rtl_folder/dme_ctrl.sv $rtl_folder/dme_rec.sv $rtl_folder/dme_wcache.sv"
+    rtl="$rtl $rtl_folder/dme_cwin.sv $rtl_folder/dme_cand.sv $rtl_folder/dme_sad.sv"
     mutated=""
     mutant=""
     properties=tests/formal/core20.vh
@@ -98,7 +105,7 @@ mkdir -p "$out"
 gold_rtl="$units $rtl"
 gate_rtl="$units $rtl"
 if [[ -n $mutant ]]; then
-  python3 tests/formal/mutate.py "$mutant" "$out/$(basename "$mutated")" | tee "$out/mutant.txt"
+  python3 tests/formal/mutate.py --rtl "$rtl_folder" "$mutant" "$out/$(basename "$mutated")" | tee "$out/mutant.txt"
   gate_rtl="$units ${rtl/$mutated/$out/$(basename "$mutated")}"
 else
   echo "no mutant: both copies are the original RTL" | tee "$out/mutant.txt"
@@ -106,7 +113,7 @@ fi
 scope=""
 if [[ -f tests/formal/$top.sv ]]; then
   scope=tests/formal/$top.sv
-  python3 tests/formal/wiring.py "$scope" rtl/dme.sv
+  python3 tests/formal/wiring.py "$scope" "$rtl_folder/dme.sv"
 fi
 for role in gold gate; do
   files=${role}_rtl
