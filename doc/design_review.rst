@@ -17,15 +17,24 @@ six held for the plan. R16 was already handled by the specification,
 whose register transfer answers every request. The other five changed
 the specification, the model and the RTL, which moved the RTL freeze.
 
-After release 1.0 the plan of the speed grade ``dme_950`` was read, with
-the requirements, the grade's limits and the release's records, by one
-reviewer who had no part in it. The reviewer worked by reading and
-arithmetic, with no flow run, and gave five cases (R22 to R26). All five
-held, and the plan of the grade was fixed for each. Points found sound
+After release 1.0 the plan of the speed grade ``dme_950`` was read
+against the requirements, the grade's limits and the release's records,
+by reading and arithmetic, with no flow run. This gave five cases (R22 to
+R26). All five held, and the plan of the grade was fixed for each. Points found sound
 include the block-rate arithmetic, the stage and port budgets (602, 492
 and 322 ps), SRAM timing and the minimum period, pulse widths, the
 crossing and reset bounds, scan shift and the test-port budgets, SLVT
 leakage, and the kit update's dont_use marks in the SLVT Liberty files.
+
+After release 1.1 the plan of revision 1 and the spare cells was read
+against the requirements, the released specification, interface, RTL,
+testbench and sign-off configuration, and the sign-off command's notes
+on ECOs and spare cells, again with no flow run. This gave five cases
+(R27 to R31), and the plan was fixed for each. Points found sound include
+the bound of the new crossing by the clock-to-clock maximum delay of the
+common constraints, that no released case sets ``CTRL`` bit 3 (their
+values are 0x1 to 0x7), and that antenna rules have nothing to judge on
+ASAP7.
 
 Each row names the testbench run (``+test=NAME``) or the flow run that
 covers it, and the case where a run goes through several
@@ -295,3 +304,73 @@ are under ``runs/``.
        the integration notes with the chip's share at the grade's
        current. The release's grid was kept, since the grade's own drop
        came out below 2.0% with it.
+   * - R27
+     - high
+     - Frame n ends while the renderer holds ``dp_ready`` low, so up to
+       six beats (24 depths) of frame n wait in the queue, skid and
+       output registers when the transfer sets frame n+1's
+       ``depth_invert``. An inversion at or after the queue sends them
+       with the wrong frame's setting, and at the port it needs 32 gates
+       on the ``dp_ready`` enable path.
+     - Each depth is inverted by its own frame's setting: 8 gates on the
+       depth byte that goes to the packing, after the record's copy
+       splits off and ahead of the packing register and the queue.
+     - Revision 1's ``+test=scene_cut +cases=scene_cut,invert_frame_end``
+       (``design_rev1.json``) on the revision 1 RTL and, in sign-off's
+       bench on netlists, on the patched netlist (run QF1). A copy of the
+       RTL that inverts at ``dp_data`` fails it.
+   * - R28
+     - high
+     - ``rev1`` as a variant of ``dme.toml`` would inherit the released
+       design, bench and synthesized netlist, which an included file
+       cannot override, so its bench, coverage, mutants and equivalence
+       would judge the released design. A crossing entry for the new
+       register in the shared list would match nothing in the released
+       databases and fail them.
+     - ``rev1`` has its own configuration, ``signoff/dme_rev1.toml``
+       (name ``dme-rev1``), naming the build/rev1 copies, the
+       resynthesized netlist, the updated kit's corners, its frozen table
+       and its own crossing entry. ``spare`` stays a variant.
+     - ``signoff validate`` of the file; ``--only
+       lock,design,bench,coverage,mutants`` on the revision 1 copies
+       (run QC1); equiv and rtl of run QF1 against
+       ``build/rev1/1_synth.v`` and the revision 1 RTL.
+   * - R29
+     - high
+     - Requirement 6 asks for full scan, and the chain check fails on a
+       flip-flop on no chain. Spares outside the chains would leave the
+       three new registers unscanned and put X on the depth inversion in
+       capture.
+     - Spare flip-flops are SDFHx1 on a leaf of a named clock from the
+       start and stitched into their own clock's chains in ``spare``,
+       with the ``clk`` chains within one flip-flop of each other.
+       Revision 1 rewires D only and keeps every scan connection.
+     - ``make spare-checks`` and ``make rev1-checks``: the chain check
+       and the scan shift simulation of every chain (runs N1 and Q1).
+   * - R30
+     - high
+     - The router moves neighbouring wires and clock trunks whatever the
+       wire status or dont_touch say. A moved ``clk`` trunk beside the
+       pan unit, where the ECO's worst hold path lies, could fail hold,
+       and the small hold buffers are banned. Base-layer and cell-count
+       checks would not see moved wires.
+     - Every net outside the change is held as special wiring while the
+       changed nets are routed alone, and their wiring is spliced back.
+       Goal nets_rerouted at most the patch's net count; ``clk`` latency
+       and skew equal to ``spare``'s.
+     - Sign-off of ``rev1`` (run QF1): nets_rerouted against the patch's
+       net list, no cell added, removed, moved or resized, ``clk``
+       figures against run NF1, hold not negative at FF.
+   * - R31
+     - medium
+     - The cluster named a 2-input mux, which ASAP7 lacks, and a
+       dont_touch spare flip-flop stops the tree builder and the
+       connection of its pins.
+     - Clusters by cell name in the updated kit, without a mux;
+       dont_touch set after the clock pins are joined and cleared on
+       each spare that revision 1 uses.
+     - The spare stage's count by cell and its dont_touch count (run
+       N1); the cell check of the spare DEF (no banned and no non-scan
+       cell); the revision 1 patch report, which lists every spare it
+       connected (run Q1).
+

@@ -652,3 +652,54 @@ In shift mode (``scan_en`` = 1, ``test_mode`` = 1) both clocks run at
 100 MHz, the sixteen scan chains shift from ``scan_in`` to ``scan_out``,
 and every SRAM is disabled, so shifting writes no memory. In functional
 mode both are 0.
+
+Revision 1
+----------
+
+Revision 1 adds one frame register bit for renderers that read depth
+with 255 as nearest, where dme sends 0 as nearest. Everything above
+holds for it except the rows below. It is built from the released
+design by a metal-only change (see the specification, section
+`Revision 1`), so a block of either revision has the same ports, pins
+and timing budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 8 67
+
+   * - address
+     - name
+     - access
+     - fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31..0: 0x444D4502
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0 ``enable`` (0), 1 ``prior_valid`` (0), 2 ``pan_force`` (0) as in
+       the release. 3 ``depth_invert`` (0): send every depth of the frame
+       as 255 - d.
+
+``CTRL`` reads and writes bits 3..0, so a write of 0xF reads back 0xF
+and a write of 0xFFFFFFFF reads back 0xF. ``depth_invert`` is a frame
+register like the other ``CTRL`` bits: it is written into the written
+set, copied into the committed set by ``COMMIT``, and taken by the core
+at a frame start with the other committed values.
+
+While a frame holds ``depth_invert`` at 1, every depth byte of that
+frame on ``dp_data`` is 255 - d, where d is the depth that the release
+sends. This covers blended depths and ``DEPTH.background`` alike. The
+record's depth field on ``nr_data``, the blend that reads it in the next
+frame, and the measured pan do not change, so a frame's records are the
+same whatever the bit.
+
+Each depth is sent with the setting of the frame that made it. A frame's
+last beats may wait on ``dp_ready`` after the frame has ended and the
+next frame has taken new values. They still leave with their own
+frame's setting. For example, if frame n runs with ``depth_invert`` 0,
+``CTRL`` is then written 0x9 and committed, and ``dp_ready`` stays low
+from before frame n's last beat until frame n+1 has started, then the
+last beats of frame n carry d and every beat of frame n+1 carries
+255 - d.

@@ -879,3 +879,126 @@ Differences from release 1.0
      - base and ECO configurations
      - a separate configuration (build folder, period, crossing bound,
        Vt list)
+
+Revision 1
+----------
+
+Revision 1 is the 891 MHz block of the chip (the ``eco`` database on the
+updated kit) with ``CTRL.depth_invert`` added, for a second view renderer
+that reads depth with 255 as nearest. The interface, section `Revision 1`,
+gives the register bit, its frame behaviour and the new ``ID``. It is
+made in two steps on the routed ``eco`` database. The ``spare`` step adds
+spare cells in the gaps, which a production block carries before its base
+layers are fixed. Revision 1 then rewires some of those spares in metal
+and via layers only. The released RTL, model, testbench, cases and
+scripts stay as they are, so release 1.0's base and ECO and release
+1.1's ``dme_950`` still rebuild from the same commit. ``dme_950`` gets
+neither spares nor revision 1.
+
+The change in the RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL of revision 1 is the released RTL with the patch
+``eco/rev1/rtl.patch``, which make applies to copies under build/rev1
+along with the model, testbench and case patches. ``depth_invert`` has a
+written copy (on the gated ``pclk`` of ``CTRL`` writes), a committed copy
+(on the gated ``pclk`` of ``COMMIT``) and a core copy on ``clk``, which
+``dme_regs`` takes with the other core values when a transfer carries
+them. The core copy leaves ``dme_regs`` as ``cfg_depth_invert``.
+
+In ``dme_depth`` the depth byte of the record (``dep_record[31:24]``)
+goes through eight XOR gates with ``cfg_depth_invert`` before it enters
+the packing register and the push into the queue. The record keeps the
+uninverted byte. Each beat is therefore inverted with the setting in
+force when its depths were packed, and beats that wait in the queue on
+``dp_ready`` keep it. The last depth of a frame is pushed at least 21
+``clk`` cycles before the next frame can take new values, because the
+core raises its transfer request only once the last block is queued and
+the answer then crosses two synchronizers each way. Inverting at the
+port instead would need 32 gates on the ``dp_ready`` enable path and
+would invert the previous frame's waiting beats (R27 in the design
+review).
+
+Spare cells
+~~~~~~~~~~~
+
+A cluster holds fourteen cells of the updated kit: two SDFHx1 scan
+flip-flops, NAND2x1, NOR2x1, INVx1, XOR2x1, XNOR2x1, AOI22x1, OAI22x1,
+AO22x1, BUFx2, BUFx4, TIEHIx1 and TIELOx1. ASAP7 has no 2-input mux, so
+a mux or a load enable is built from the AO22. None of these cells is
+banned by the kit update. Grid clusters are RVT. The local clusters are
+LVT, since a change there is likely to land on paths that set the
+clock period.
+
+The clusters lie on a staggered grid of 32 x 28 um over the standard-cell
+area, that is the core less the macros and their 2.16 um halos. A grid
+point that falls on a macro moves to the nearest free point, and a few
+clusters fill in where a point of the area would still be more than
+20 um from a cluster. Three more clusters lie by the register unit's
+``pclk`` registers and four by the depth unit's packing and queue.
+``flow/spare/plan.py`` computes the plan from the layout's geometry and
+prints the reach, the largest distance from a point of the
+standard-cell area to the nearest cluster.
+
+The plan asked for about 1% of the standard cells (600 to 700 spares)
+with a reach of about 20 um. The channels between the SRAM columns are
+12 um wide and 170 um long, and the core's edges leave half of each
+cluster's circle outside, so a 20 um reach takes 53 grid clusters. We
+kept the reach and took 60 clusters of 14, that is 840 spares (about
+1.5% of the cells and 0.3% of the core's area).
+
+Each spare goes into the free row segment nearest its cluster's centre,
+widest cells first, with every cell of the ``eco`` database locked. The
+legalizer then confirms the places without moving anything. Every input
+is tied to the cluster's TIEHI (AOI22, OAI22 and AO22) or TIELO (the
+others and the flip-flops' D), and every output is left open. Each spare
+flip-flop takes its clock from the leaf of the nearest flip-flop that
+its own clock reaches without a clock gate: ``clk`` for the grid and
+depth clusters, ``apb_pclk`` for the register clusters. The flip-flops
+are stitched into the chains of their own clock, each in front of the
+nearest flop of its chain that is not a synchronizer stage, and the
+``clk`` spares are shared so that the fifteen ``clk`` chains stay within
+one flip-flop of each other. SE takes the scan enable of that neighbour.
+After the clock pins are joined every spare is set dont_touch, so that
+no repair takes one. A hold round on the extracted wires may add
+buffers on the new scan links, and the rows are filled again.
+
+Metal-only change on the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No tool computes a functional patch, so a change on the spares is done
+by hand and then proved. We did revision 1 this way, and a later
+change can follow the same steps.
+
+1. Patch the RTL, model, testbench and cases under ``eco/revN``, and
+   synthesize the patched RTL (``build/revN/1_synth.v``).
+2. Read the changed cones in the synthesized netlist: the new or changed
+   registers and the gates between them and the existing logic. Find
+   the nets of the database that carry the same signals. The flow's
+   netlist keeps the register names of synthesis, so the cones can be
+   matched by register name.
+3. Write the patch as a script (``eco/rev1/layout.tcl``) of three
+   commands. ``spare_pin`` moves a spare's pin off its tie net, or a
+   flip-flop's clock pin off its leaf, onto a net. ``move_pin`` moves an
+   existing cell's pin from the net it must be on to another.
+   ``patch_net`` creates a net. Constants go to the cluster's tie nets.
+   Choose spares near the cones and keep every flip-flop's scan pins.
+4. ``make rev1`` runs the patch on the spare database and stops if any
+   cell was added, removed, moved or resized. It lists the changed
+   nets, those whose pins differ, and removes their wires. In a scratch
+   session from the DEF every other net becomes special wiring, so the
+   router routes the changed nets alone, and their wires are spliced into
+   the patched DEF. Every other net, the clock trunks too, keeps its
+   wiring to the last line of the DEF. A timing miss is mended with metal
+   alone: another spare, a spare buffer or a shorter route.
+5. Prove the result. Sign-off's equiv compares the patched netlist with
+   the synthesized revision, and its rtl check and the equivalence
+   checker (``make rev1-checks``) compare it with the revision's RTL.
+   Sign-off's bench runs the revision's testbench on the patched netlist,
+   and the chain check and scan shift simulation run on the database.
+
+Revision 1 uses 3 flip-flops and 14 gates from six clusters. The written
+copy's flip-flop moves its clock pin to the gated ``pclk`` of ``CTRL``
+writes and takes the written data bit 3 that the other registers' bit 3
+already use, and the committed copy moves to a leaf of the gated
+``pclk`` of ``COMMIT``. The integration notes list the spares and nets.

@@ -145,5 +145,7 @@ Not checked
 The SRAMs' timing and power are estimates, as in the release. DRC ran on
 90 of the die's 450 windows and does not judge the stock markers; LVS
 extracts no device. The grade has no capture mode with ``test_mode`` high
-signed off, and no Liberty view at TT or of the shift mode, like the
-release.
+signed off, like the release. When this run was made the grade had no
+Liberty view at TT or of the shift mode either. Both were added since
+(run H1, ``runs/release.rst``) and checked for corner order against the
+SS and FF views.
