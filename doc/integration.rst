@@ -591,6 +591,196 @@ the power and the IR drop. Test is the same: sixteen chains, 15 of 656
 flip-flops on ``clk`` and one of 367 on ``apb_pclk``, shifted at up to
 100 MHz.
 
+Spare cells and revision 1
+--------------------------
+
+Two databases follow the ECO database at 891 MHz, on the updated kit and
+at the locked limits of dme. ``spare`` (run NF1) is the ECO database with
+840 spare cells in its gaps, and ``rev1`` (run QF1) is revision 1, made
+on those spares in metal and via layers only. Revision 1 adds
+``CTRL.depth_invert`` (bit 3) and reads ``ID`` as 0x444D4502; the dme
+interface document, section Revision 1, gives the bit's frame behaviour.
+Software that leaves bit 3 at 0 sees revision 1 behave as the release,
+apart from ``ID``. Both databases keep the ECO's die, core, pins, pin
+order, macros and M8 and M9, which their frozen checks show, so either
+drops into the ECO's place. ``make spare-handoff`` and ``make
+rev1-handoff`` write the same set of views as the release into
+``build/spare/handoff`` and ``build/rev1/handoff``. The speed grade
+``dme_950`` carries neither spares nor revision 1.
+
+Spare map
+~~~~~~~~~
+
+The 60 clusters lie on a 32 x 28 um grid over the standard-cell area,
+with fill-ins where the grid would leave a point more than 20 um from a
+cluster, three clusters by the register unit's ``pclk`` registers and
+four by the depth packing. No point of the standard-cell area is more
+than 19.8 um from a cluster's centre (run N1). The picture
+``runs/img/spare_clusters.png`` shows them, with the spares that revision
+1 uses in yellow. ``build/spare/reports/spare_cells.txt`` lists every
+spare with its place, and for each flip-flop its clock leaf and the
+chain flip-flop it stands in front of.
+
+.. list-table:: Spare cells by cell (runs N1 and Q1)
+   :header-rows: 1
+
+   * - cell
+     - in ``spare``
+     - used by revision 1
+     - left
+   * - SDFHx1 (``clk``: 114, ``pclk``: 6)
+     - 120
+     - 3 (two ``pclk``, one ``clk``)
+     - 117
+   * - NAND2x1, OAI22x1, AOI22x1, BUFx2, BUFx4
+     - 60 each
+     - 0
+     - 60 each
+   * - NOR2x1
+     - 60
+     - 2
+     - 58
+   * - AO22x1
+     - 60
+     - 3
+     - 57
+   * - INVx1
+     - 60
+     - 1
+     - 59
+   * - XOR2x1, XNOR2x1
+     - 60 each
+     - 4 each
+     - 56 each
+   * - TIEHIx1, TIELOx1
+     - 60 each
+     - ties, one of which now also drives ``ID`` bit 0
+     - 60 each
+   * - all
+     - 840 (53 clusters RVT, 7 LVT)
+     - 17
+     - 823
+
+A later change follows the procedure of the specification (section
+Revision 1). Take spares from ``spare_cells.txt`` near the cones to
+change, leaving out those that ``build/rev1/reports/rev1_patch.txt``
+lists as used, and write the connections as a patch script like
+``eco/rev1/layout.tcl``. Every spare is dont_touch until the patch takes
+it. A spare flip-flop keeps its scan connections, so the chains stay as
+below.
+
+Scan chains after the spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare flip-flops join the chains of their own clock, and revision 1
+changes no scan connection, so both databases have these chains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flip-flops each
+     - polarity
+   * - 0 to 4, 7 to 9, 14
+     - ``clk``
+     - 664
+     - not inverting
+   * - 5, 6, 10 to 13
+     - ``clk``
+     - 663
+     - inverting
+   * - 15
+     - ``apb_pclk``
+     - 373
+     - inverting
+
+A load takes 664 shift cycles. ``build/spare/reports/scan_chains.txt``
+lists each chain with its first and last flip-flop, and ``make
+spare-checks`` and ``make rev1-checks`` shift all sixteen through each
+netlist.
+
+Timing, power and IR beside the release
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures of the three databases, each on its own extraction
+with the updated rules (runs VE1, NF1 and QF1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO (VE1)
+     - ``spare`` (NF1)
+     - ``rev1`` (QF1)
+   * - setup WNS, func, SS
+     - +46.8 ps
+     - +45.6 ps
+     - +45.2 ps
+   * - hold WNS at FF, func and shift
+     - +12.9 ps
+     - +9.8 ps
+     - +10.1 ps
+   * - ``clk`` mean arrival at SS, TT, FF
+     - 271.8, 207.2, 171.9 ps
+     - 272.0, 207.4, 172.1 ps
+     - 272.1, 207.5, 172.1 ps
+   * - power at TT (estimate)
+     - 85.10 mW
+     - 85.28 mW
+     - 85.28 mW
+   * - static IR drop, VDD / VSS
+     - 1.99% / 2.09%
+     - 1.99% / 2.09%
+     - 1.99% / 2.09%
+   * - cell area, utilization
+     - 9,214.7 um2, 57.2%
+     - 9,336.8 um2, 57.5%
+     - 9,336.8 um2, 57.5%
+
+The spares add 0.18 mW (their leakage and the clock pins of 120
+flip-flops) and move the IR drop by less than 0.01%. The worst hold path
+moves to the scan links that the spares joined in the register unit's
+``pclk`` chain. The port budgets are those of the release. The flow's
+timer on each database's own extraction, one corner a session (``make
+spare-figures``, ``make rev1-figures``), gives:
+
+.. list-table:: Worst slack by interface in the func mode (ps), flow timer
+   :header-rows: 1
+
+   * - ports
+     - setup at SS, in / out: ``spare``
+     - ``rev1``
+     - hold at FF, in / out: ``spare``
+     - ``rev1``
+   * - west: ``wf_*``, ``cw_*``
+     - 45.7 / 252.7
+     - 47.9 / 255.0
+     - 21.5 / 95.0
+     - 21.6 / 95.1
+   * - north: ``pr_*``, ``nr_*``
+     - 42.6 / 169.1
+     - 44.8 / 164.9
+     - 28.7 / 45.6
+     - 28.8 / 45.7
+   * - east: ``dp_*``
+     - 57.8 / 131.4
+     - 60.4 / 128.4
+     - 32.9 / 35.5
+     - 32.8 / 35.7
+   * - south: ``apb_*``
+     - 4,184.1 / 4,587.3
+     - 4,141.4 / 4,586.3
+     - 25.7 / 62.4
+     - 25.7 / 62.3
+
+The setup columns at SS differ by up to 4 ps between the two, although
+no port path changed wires outside the patch. Each session takes the
+register nearest the mean ``clk`` arrival as the port budgets' reference
+pin, and the 0.04 ps shift of the mean picked another register, whose
+derated arrival differs by a few ps. The hold columns at FF, where the
+reference did not move, agree within 0.2 ps.
+
 Limitations
 -----------
 

@@ -354,8 +354,59 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 
      - 
      - `release`_
+   * - N1
+     - 8479f72
+     - spare cells in the ECO database: 840 in 60 clusters, hold round,
+       fill, GDS
+     - +38.5 (extracted, updated rules)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 0
+     - 9,337 (57.5% with taps and macros)
+     - `spare`_
+   * - NF1
+     - 8479f72
+     - whole sign-off of ``dme-spare``: PASS, recorded
+     - +45.6 (extracted, updated rules)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `spare`_
+   * - QC1
+     - 8479f72
+     - revision 1 RTL: lock, design, bench, coverage, mutants: PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `rev1`_
+   * - Q1
+     - 8479f72
+     - revision 1 on 17 spares, metal only: 57 nets rerouted, GDS
+     - +38.5 (extracted, updated rules)
+     - 0
+     - +9.9 (FF)
+     - 
+     - 0
+     - 9,337 (57.5%)
+     - `rev1`_
+   * - QF1
+     - 8479f72
+     - whole sign-off of ``dme-rev1``: PASS, recorded
+     - +45.2 (extracted, updated rules)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `rev1`_
 
-The formal proofs of the two surviving mutants (runs M1 to M8) are
+The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.
 
 .. _review2: review2.rst
@@ -367,3 +418,5 @@ recorded in `formal`_; they are not runs of the flow.
 .. _dme_950_trial: dme_950_trial.rst
 .. _dme_950: dme_950.rst
 .. _formal: formal.rst
+.. _spare: spare.rst
+.. _rev1: rev1.rst

@@ -29,6 +29,36 @@ dme-eco,setup_slack_ns,0.046778
 dme-eco,synth_cells,42574
 dme-eco,timed_endpoints,44281
 dme-eco,wire_length_um,509730
+dme-rev1,bench_block_cycles,12
+dme-rev1,cell_area_um2,9336.77
+dme-rev1,core_area_um2,42229.7
+dme-rev1,die_area_um2,44050.3
+dme-rev1,die_aspect,1.40073
+dme-rev1,excepted_endpoints,744
+dme-rev1,exceptions,10
+dme-rev1,hold_slack_ns,0.010136
+dme-rev1,max_delays_ns,1.1223
+dme-rev1,period_ns,1.1223
+dme-rev1,power_mw,85.2832
+dme-rev1,setup_slack_ns,0.045235
+dme-rev1,synth_cells,42445
+dme-rev1,timed_endpoints,44527
+dme-rev1,wire_length_um,514536
+dme-spare,bench_block_cycles,12
+dme-spare,cell_area_um2,9336.77
+dme-spare,core_area_um2,42229.7
+dme-spare,die_area_um2,44050.3
+dme-spare,die_aspect,1.40073
+dme-spare,excepted_endpoints,740
+dme-spare,exceptions,10
+dme-spare,hold_slack_ns,0.009841
+dme-spare,max_delays_ns,1.1223
+dme-spare,period_ns,1.1223
+dme-spare,power_mw,85.2814
+dme-spare,setup_slack_ns,0.045595
+dme-spare,synth_cells,42574
+dme-spare,timed_endpoints,44521
+dme-spare,wire_length_um,513889
 dme_950,bench_block_cycles,12
 dme_950,cell_area_um2,8557.89
 dme_950,core_area_um2,42229.7
