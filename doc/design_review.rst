@@ -370,7 +370,7 @@ are under ``runs/``.
        dont_touch set after the clock pins are joined and cleared on
        each spare that revision 1 uses.
      - The spare stage's count by cell and its dont_touch count (run
-       N1); the cell check of the spare DEF (no banned and no non-scan
-       cell); the revision 1 patch report, which lists every spare it
-       connected (run Q1).
+       N1); the cell check of the spare DEF (no banned cell) and the
+       chain check (no flip-flop without scan); the revision 1 patch
+       report, which lists every spare it connected (run Q1).
 

@@ -26,7 +26,8 @@ signed off:
   are written by ``make handoff`` into ``build/flow/handoff``.
 
 ``make signoff`` builds both databases from a clean checkout and writes
-both sets. The two sets hold the same files:
+both sets. The ECO database with spare cells, and revision 1 made on
+them, have sets of their own (section Spare cells and revision 1). The two sets hold the same files:
 
 .. list-table::
    :header-rows: 1

@@ -997,7 +997,7 @@ change can follow the same steps.
    Sign-off's bench runs the revision's testbench on the patched netlist,
    and the chain check and scan shift simulation run on the database.
 
-Revision 1 uses 3 flip-flops and 14 gates from six clusters. The written
+Revision 1 uses 3 flip-flops and 14 gates from seven clusters. The written
 copy's flip-flop moves its clock pin to the gated ``pclk`` of ``CTRL``
 writes and takes the written data bit 3 that the other registers' bit 3
 already use, and the committed copy moves to a leaf of the gated

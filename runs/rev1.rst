@@ -38,7 +38,7 @@ Revision 1 synthesized has three flip-flops more than the release
 (``u_regs.written_ctrl_depth_invert``, ``u_regs.ctrl_depth_invert``,
 ``u_regs.cfg_depth_invert``), and builds the inversion from AO32 pairs.
 We read the changed cones there and in the spare database, and wrote the
-patch ``eco/rev1/layout.tcl`` on 17 spares of six clusters:
+patch ``eco/rev1/layout.tcl`` on 17 spares of seven clusters:
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,25 @@ judge. Its figures are recorded in ``runs/signoff.csv``.
    * - coverage, lines / branches; mutants
      - release RTL: 99.6% / 99.3%; 93% and 100%
      - revision 1 RTL: 99.6% / 99.3%; 93% and 100%
+
+From the report of run QF1 (``build/signoff/dme-rev1/report.json``)::
+
+    frozen/base_layers: 0 changes
+    frozen/ports: 0 changes
+    frozen/pins: 0 changes
+    frozen/pin_order: 0 changes
+    frozen/outline: 0 changes
+    frozen/layer/M8: 0 changes
+    frozen/layer/M9: 0 changes
+    goals/cells_added: 0 (at most 0)
+    goals/cells_removed: 0 (at most 0)
+    goals/cells_moved: 0 (at most 0)
+    goals/cells_resized: 0 (at most 0)
+    goals/nets_rerouted: 57 (at most 57)
+    slack/setup/func/SS: 0.045235 ns (at least 0), pr_valid to u_rec.odd_data[51]$_DFFE_PP_/D
+    slack/hold/func/FF: 0.010136 ns (at least 0), spare_54_ff0/QN to u_regs.written_size_width[6]$_DFF_P_/SI
+    crossings/unlisted/func: 0 crossings with no [[crossing]] entry
+    crossings/qualified/spare_53_ff1: 1 crossings
 
 The frozen check against the spare database's DEF found no change of
 any cell or its place, the fill included, nor of ports, pins, outline,

@@ -117,6 +117,22 @@ to judge. Its figures are recorded in ``runs/signoff.csv``. Beside the
      - 
      - 882 (840 spares, 42 from the hold round), 0, 0, 0; 593
 
+From the report of run NF1 (``build/signoff/dme-spare/report.json``)::
+
+    frozen/ports: 0 changes
+    frozen/pins: 0 changes
+    frozen/pin_order: 0 changes
+    frozen/outline: 0 changes
+    frozen/placement: 0 changes
+    frozen/layer/M8: 0 changes
+    frozen/layer/M9: 0 changes
+    goals/cells_removed: 0 (at most 0)
+    goals/cells_moved: 0 (at most 0)
+    slack/setup/func/SS: 0.045595 ns (at least 0), pr_valid to u_rec.odd_data[51]$_DFFE_PP_/D
+    slack/hold/func/FF: 0.009841 ns (at least 0), spare_53_ff1/QN to u_regs.written_penalty_update[2]$_DFF_P_/SI
+    ir/drop/VDD: 1.9924 % (at most 3), 13.9 mV at clkbuf_4_4__f_clk (68.202, 114.21)
+    ir/drop/VSS: 2.0863 % (at most 3), 14.6 mV at _070054_ (68.202, 113.94)
+
 The frozen check found no change of ports, pins, pin order, outline,
 placement, M8 or M9 against the ``eco`` database. The worst hold paths
 are now scan links into the register unit's ``pclk`` chain next to a
