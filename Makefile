@@ -713,6 +713,7 @@ $(SPARE)/geometry.txt: $(SPARE)/geometry.stamp
 	$(call timed,spare_geometry,STAGE_DB=$(ECO)/eco_final.odb GEOMETRY=$@ $(SPARE_PNR) $(SPARE_FLOW)/geometry.tcl)
 
 $(SPARE)/plan.txt: $(SPARE)/geometry.txt $(SPARE_FLOW)/plan.py Makefile
+	@mkdir -p $(SPARE_REPORTS)
 	python3 $(SPARE_FLOW)/plan.py $(SPARE)/geometry.txt $(SPARE_PLAN_ARGS) --out $@ | tee $(SPARE_REPORTS)/plan.txt
 
 $(SPARE)/insert.stamp: $(SPARE)/plan.txt FORCE
