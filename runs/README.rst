@@ -405,6 +405,37 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 9,337 (57.5%)
      - `rev1`_
+   * - V3
+     - a91d295, fresh clone
+     - release sign-off of the base: PASS, record 17 of 17
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `release`_
+   * - VE3
+     - a91d295, fresh clone
+     - release sign-off of the ECO: PASS, record 17 of 17
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,215 (57.2% with taps and macros)
+     - `release`_
+   * - VK3
+     - a91d295, fresh clone
+     - release sign-off of the grade: PASS, record 16 of 16; the run then
+       stopped at the spare plan (fixed in 0101890)
+     - +33.5 (extracted, updated rules)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 8,558 (55.7% with taps and macros)
+     - `release`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.

@@ -206,3 +206,50 @@ all 332 arcs and on the library name, with lines such as::
 
 The sign-off command reads none of these views, so nothing of the
 sign-off changes, and no sign-off was run for H1.
+
+Release 1.2, first attempt
+--------------------------
+
+A fresh clone of commit a91d295, in an empty folder with no ``build``,
+ran ``make signoff RELEASE=1``. The base, the ECO and the speed grade
+built and passed under the release bars, with every recorded figure
+compared:
+
+======= ========================================================================
+run     verdict
+======= ========================================================================
+V3      ``SIGNOFF PASS dme-base: 28 passed; not applicable: lock, frozen,
+        antenna, rebuilt, levels, faults``; ``record`` 17 of 17
+VE3     ``SIGNOFF PASS dme-eco: 29 passed; not applicable: lock, antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VK3     ``SIGNOFF PASS dme_950: 29 passed; not applicable: lock, antenna,
+        rebuilt, levels, faults``; ``record`` 16 of 16
+======= ========================================================================
+
+So release 1.0's base and ECO and release 1.1's grade still rebuild with
+their recorded figures from the commit that adds the spares and revision
+1. The run then stopped after 7,362 s at the first step of the spare
+stage::
+
+    tee: build/spare/reports/plan.txt: No such file or directory
+    make[1]: *** [Makefile:716: build/spare/plan.txt] Error 1
+
+The plan's rule wrote its report into a folder that only a later step
+creates, which the working build had from its first runs. Commit 0101890
+makes the folder first. In the same clone, brought to that commit, ``make
+spare rev1 spare-checks rev1-checks spare-picture`` then rebuilt both
+databases in 212 s. The spare and revision 1 DEF, netlist and SPEF, the
+synthesized revision 1, the chain report, the plan and the list of
+changed nets are byte for byte those of the working build from which runs
+NF1 and QF1 were signed off, and the chain check and scan shift
+simulation passed on both.
+
+The clone sat in a folder with no lock beside it, so each run's lock
+check had nothing to compare. ``signoff lock`` in the working checkout,
+whose locked testbench, cases and limits equal those of the clone, gave
+``LOCK PASS`` (126 locked files, none missing or changed).
+
+Release 1.2 is therefore not yet made: the single command from a fresh
+clone of the fixed commit must still give SIGNOFF PASS for all five
+databases in one run (about two and a half hours).
+
