@@ -436,6 +436,16 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,558 (55.7% with taps and macros)
      - `release`_
+   * - QR1
+     - 0101890, the same clone
+     - revision 1's sign-off under the release bars: PASS, record 17 of 17
+     - +45.2 (extracted, updated rules)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.

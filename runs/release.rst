@@ -244,6 +244,13 @@ changed nets are byte for byte those of the working build from which runs
 NF1 and QF1 were signed off, and the chain check and scan shift
 simulation passed on both.
 
+In the same clone ``make signoff-rev1 RELEASE=1`` then ran revision 1's
+sign-off under the release bars (run QR1, 2,045 s): ``SIGNOFF PASS
+dme-rev1: 29 passed; not applicable: lock, antenna, rebuilt, levels,
+faults``, with ``record`` 17 of 17, so the figures of run QF1 hold from
+a fresh build. The spare database's sign-off under the release bars was
+not run there.
+
 The clone sat in a folder with no lock beside it, so each run's lock
 check had nothing to compare. ``signoff lock`` in the working checkout,
 whose locked testbench, cases and limits equal those of the clone, gave
