@@ -723,7 +723,7 @@ $(SPARE)/8_1_insert.odb: $(SPARE)/insert.stamp
 	$(call timed,spare_insert,STAGE_DB=$(ECO)/eco_final.odb SPARE_PLAN=$(SPARE)/plan.txt SYNC_LIST=$(BUILD)/1_synth.syncs \
 	  $(SPARE_PNR) $(SPARE_FLOW)/insert.tcl)
 	python3 $(SPARE_FLOW)/plan.py $(SPARE)/geometry.txt --placed $(SPARE_REPORTS)/spare_cells.txt \
-	  --out $(SPARE_REPORTS)/clusters_placed.txt | tee -a $(SPARE_REPORTS)/plan.txt
+	  --out $(SPARE_REPORTS)/clusters_placed.txt | tee $(SPARE_REPORTS)/reach_placed.txt
 
 $(SPARE)/finish.stamp: $(SPARE)/8_1_insert.odb FORCE
 	$(call stamp,$(SPARE)/8_1_insert.odb $(SPARE_FLOW)/finish.tcl $(ECO_SETUP),$(THREADS))
