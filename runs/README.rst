@@ -446,6 +446,56 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 9,337 (57.5%)
      - `release`_
+   * - V4
+     - 88b053a, fresh clone
+     - release sign-off of the base: PASS, record 17 of 17, lock passed
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `release`_
+   * - VE4
+     - 88b053a, fresh clone
+     - release sign-off of the ECO: PASS, record 17 of 17
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,215 (57.2% with taps and macros)
+     - `release`_
+   * - VK4
+     - 88b053a, fresh clone
+     - release sign-off of the grade: PASS, record 16 of 16
+     - +33.5 (extracted, updated rules)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 8,558 (55.7% with taps and macros)
+     - `release`_
+   * - VN1
+     - 88b053a, fresh clone
+     - release sign-off of ``dme-spare``: PASS, record 17 of 17
+     - +45.6 (extracted, updated rules)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
+   * - VQ1
+     - 88b053a, fresh clone
+     - release sign-off of ``dme-rev1``: PASS, record 17 of 17; release 1.2 made (186 min)
+     - +45.2 (extracted, updated rules)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.

@@ -256,7 +256,74 @@ check had nothing to compare. ``signoff lock`` in the working checkout,
 whose locked testbench, cases and limits equal those of the clone, gave
 ``LOCK PASS`` (126 locked files, none missing or changed).
 
-Release 1.2 is therefore not yet made: the single command from a fresh
-clone of the fixed commit must still give SIGNOFF PASS for all five
-databases in one run (about two and a half hours).
+The single command from a fresh clone of the fixed commit still had to
+give SIGNOFF PASS for all five databases in one run: that is the next
+section.
 
+Release 1.2
+-----------
+
+Release 1.2 was signed off from a fresh clone of commit 88b053a into an
+empty folder beside the working one, with no ``build`` folder and an
+empty ``HOME``::
+
+  git clone <repository> dme && cd dme
+  make signoff RELEASE=1
+
+The command built the base, the ECO and the speed grade ``dme_950`` to
+GDS with their hand-off views, then the spare database on the routed ECO
+and revision 1 on the spares, ran the project's own checks of each
+(chain check, scan shift simulation, cell check, view order, the rest as
+in release 1.1), and ran ``signoff run ... -j 10 --release`` on each of
+the five: runs V4 (base), VE4 (ECO), VK4 (grade), VN1 (spare) and VQ1
+(revision 1). This time the clone sat where the locked testbench, cases
+and limits could be compared, so each run's lock check ran and passed.
+Each run's ``record`` check compared every recorded figure with
+``runs/signoff.csv``.
+
+======= ========================================================================
+run     verdict
+======= ========================================================================
+V4      ``SIGNOFF PASS dme-base: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VE4     ``SIGNOFF PASS dme-eco: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+VK4     ``SIGNOFF PASS dme_950: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 16 of 16
+VN1     ``SIGNOFF PASS dme-spare: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VQ1     ``SIGNOFF PASS dme-rev1: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+======= ========================================================================
+
+The command ended with exit 0 after 186 minutes (11,182 s) on the
+15-core machine (8 threads for the layout, 10 for each sign-off run). Each sign-off run
+took about half an hour (from the first file that a run wrote to its
+report: base 1,895 s, ECO 1,860 s, grade 1,869 s, spare 1,725 s,
+revision 1 1,673 s); the rest went to the three full builds, the spare and
+revision 1 stages (a few minutes together), the full-frame count and the
+checks.
+
+Every figure in each run's report equals its row in
+``runs/signoff.csv`` to the row's last digit (six significant digits;
+read from the five ``report.json`` files after the run), so the
+figures of runs V1 and VE1 (release 1.0), VK2 (release 1.1), NF1 (spare)
+and QF1 (revision 1) hold for release 1.2. The clone's routed DEF,
+netlist and SPEF of all five databases equal those of the working build
+from which those runs were made, byte for byte, and so do the hand-off
+views of all five (netlist, SPEF, LEF, both SDC files, the four Liberty
+views and the report of their order check). The hand-off GDS files
+differ only in the dates in their library and structure headers: with
+those records blanked (195, 167, 218, 170 and 170 of them) the SHA-256
+digests of each pair are equal, and the same comparison tells the spare
+GDS from the revision 1 GDS. The one other file that differs is the
+spare plan's report: the clone's also holds the line that measures the
+reach as placed (``plan: 60 clusters as placed, reach 19.8 um``). In
+the working build the plan's rule had rerun after a change of the
+Makefile and rewritten the report, while the insert step, which appends
+that line and reruns only when its inputs' content changes, had not.
+Commit d8d212e writes the line to a report of its own
+(``reports/reach_placed.txt``).
+
+``dme_950`` carries neither spares nor revision 1: it is release 1.1's
+grade, rebuilt unchanged.
