@@ -15,5 +15,5 @@ export GRADE_SETTINGS := flow/dme_950/settings.tcl
 OUTLINE_DB := build/flow/2_floorplan.odb
 OUTLINE := $(BUILD)/outline.tcl
 
-GRADE_FILES := flow/dme_950.mk flow/dme_950/settings.tcl
+GRADE_FILES := flow/dme_950.mk flow/dme_950/settings.tcl flow/dme/loop_stages.tcl
 SIGNOFF_CONFIG := signoff/dme_950.toml

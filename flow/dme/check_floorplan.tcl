@@ -49,7 +49,9 @@ if {$stage eq "floorplan"} {
     if {[regexp {^DFF} [$master getName]]} { fail "[$inst getName] is not a scan flop at the floorplan" }
   }
   set utilization [expr {$area / ([microns [$core dx]] * [microns [$core dy]])}]
-  if {abs($utilization - 0.53) > 0.02} { fail [format "utilization %.4f, not 0.53 +- 0.02" $utilization] }
+  if {abs($utilization - $target_utilization) > 0.02} {
+    fail [format "utilization %.4f, not %.2f +- 0.02" $utilization $target_utilization]
+  }
   puts [format "utilization %.4f" $utilization]
 }
 

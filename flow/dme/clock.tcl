@@ -127,20 +127,29 @@ foreach iterm [$early_net getITerms] {
   incr index
 }
 
-# Chains, with a repeater where the way is long
+# Chains, with a repeater where the way is long. They start from the root net at the first
+# buffer, or, where that is far from the root buffer, on the port's net beside the root buffer.
+if {$sram_clock_tap eq "port"} {
+  set tap_net [[$root_buffer findITerm A] getNet]
+  lassign [iterm_location [$root_buffer findITerm A]] start_x start_y
+} else {
+  set tap_net $early_net
+  set start_x $hub_x
+  set start_y $hub_y
+}
 set repeat [expr {round($sram_repeater_distance * $dbu)}]
 set chains {}
 set index 0
 foreach group $groups {
   set end_x [expr {round([mean [lmap pin $group { lindex $pin 1 }]])}]
   set end_y [expr {round([mean [lmap pin $group { lindex $pin 2 }]])}]
-  set stages [expr {max(1, int(ceil(double(abs($end_x - $hub_x) + abs($end_y - $hub_y)) / $repeat)))}]
-  set previous $early_net
+  set stages [expr {max(1, int(ceil(double(abs($end_x - $start_x) + abs($end_y - $start_y)) / $repeat)))}]
+  set previous $tap_net
   set head ""
   for {set stage 0} {$stage < $stages} {incr stage} {
     set share [expr {double($stage) / $stages}]
-    set x [expr {$hub_x + $share * ($end_x - $hub_x)}]
-    set y [expr {$hub_y + $share * ($end_y - $hub_y)}]
+    set x [expr {$start_x + $share * ($end_x - $start_x)}]
+    set y [expr {$start_y + $share * ($end_y - $start_y)}]
     set buffer [place_buffer sram_clock_${index}_$stage $clock_buffer $x $y]
     set net [clock_net sram_clock_${index}_$stage]
     [$buffer findITerm A] connect $previous
@@ -168,7 +177,14 @@ proc chain_advance {srams corner} {
 }
 
 estimate_parasitics -placement
-set tap_step [expr {[pin_arrival [get_pins [$first getName]/A] ff clk] - [pin_arrival [get_pins [$late_buffer getName]/A] ff clk]}]
+# The later tap: behind the registers' extra buffer, or for chains on the port's net, the root
+# buffer's output
+if {$sram_clock_tap eq "port"} {
+  set late_net $early_net
+  set tap_step [expr {[pin_arrival [get_pins [$root_buffer getName]/Y] ff clk] - [pin_arrival [get_pins [$root_buffer getName]/A] ff clk]}]
+} else {
+  set tap_step [expr {[pin_arrival [get_pins [$first getName]/A] ff clk] - [pin_arrival [get_pins [$late_buffer getName]/A] ff clk]}]
+}
 foreach chain $chains {
   lassign $chain head srams
   if {[chain_advance $srams ff] - $tap_step >= $sram_advance_least + 6} {
@@ -235,6 +251,12 @@ foreach port {clk apb_pclk} {
   }
 }
 puts "clock: $trunks trunk nets on $clock_trunk_rule"
+
+# A configuration that places spare cells in the flow names its script here: their flip-flops
+# become dont_touch once the tree has joined them.
+if {[info exists clock_tree_script]} {
+  source $clock_tree_script
+}
 
 # Repair at both corners, in both modes
 repair_design

@@ -26,6 +26,12 @@ report_checks -path_delay max -fields {slew capacitance fanout input_pin} >> $re
 write_db $results/3_1_gpl.odb
 write_def $results/3_1_gpl.def
 
+# A configuration that places spare cells in the flow names its script here: the spares join
+# after global placement, so that the scan stitch, the clock tree and detailed placement take them.
+if {[info exists spare_script]} {
+  source $spare_script
+}
+
 # Scan chains by location
 scan_stitch $::env(SYNC_LIST) $scan_chains $scan_apb_chain $scan_en_fanout $scan_buffer $reports/scan_chains.txt
 global_connect

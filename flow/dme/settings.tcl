@@ -61,6 +61,7 @@ set clock_trunk_rule clock_trunk
 # delay cells. The advance is buffer delay, so it shrinks from SS to FF, and FF binds.
 set sram_advance_least 50
 set sram_repeater_distance 160
+set sram_clock_tap root_net
 set sram_hold_buffer_alarm 150
 # The registers' extra stage ahead of the SRAM taps is weaker than a tree buffer, which buys
 # more advance.
