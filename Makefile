@@ -21,6 +21,8 @@ VTS := L R
 GRADE :=
 GRADE_FILES :=
 OUTLINE :=
+DESIGN_JSON := design.json
+FLOORPLAN_TCL = $(FLOW)/floorplan.tcl
 ifneq ($(GRADE),)
 include flow/$(GRADE).mk
 endif
@@ -38,7 +40,7 @@ TECH_LEF := $(KIT)/lef/asap7_tech_1x_201209.lef
 DONT_USE := *xp*_ASAP7* *DFFHQx4* *DFFLQ* SDF* DHL* DLL*
 
 # Design
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC := constraints/dme_func.sdc constraints/dme_shift.sdc constraints/dme_common.sdc
 SETUP := $(FLOW)/settings.tcl $(FLOW)/setup.tcl $(FLOW)/scan.tcl $(GRADE_FILES)
 
@@ -88,11 +90,11 @@ endif
 
 # Floorplan, with the scan swap
 $(BUILD)/floorplan.stamp: $(BUILD)/1_synth.v $(OUTLINE) FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(OUTLINE) $(SDC) $(SETUP) $(FLOW)/floorplan.tcl tools/tools.mk,$(THREADS))
+	$(call stamp,$(BUILD)/1_synth.v $(OUTLINE) $(SDC) $(SETUP) $(FLOORPLAN_TCL) tools/tools.mk,$(THREADS))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	$(call timed,floorplan,NETLIST=$(BUILD)/1_synth.v $(if $(OUTLINE),OUTLINE=$(OUTLINE)) REPORTS=$(REPORTS) \
-	  RESULTS=$(BUILD) $(PNR) $(FLOW)/floorplan.tcl)
+	  RESULTS=$(BUILD) $(PNR) $(FLOORPLAN_TCL))
 
 # Global placement, repair, scan stitch and detailed placement
 $(BUILD)/place.stamp: $(BUILD)/2_floorplan.odb FORCE
@@ -407,11 +409,17 @@ mutant-equiv:
 
 .PHONY: mutant-equiv
 
-# The README's test command
-ci: model-check function-check ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest \
-  xcheck xcheck-selftest mutant-proofs ci-grade ci-rev1 mutant-proofs-rev1
+# The README's test command. Its parts run three at a time on five threads each, which keeps the
+# 15 cores busy without crowding them; the longest start first.
+CI_JOBS := 3
+CI_THREADS := 5
+ci:
+	$(MAKE) -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-parts
 
-.PHONY: model-check function-check ci
+ci-parts: function-check ci-rev1 ci-grade mutant-proofs mutant-proofs-rev1 ci-compact model-check ci-flow check-cells \
+  check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest xcheck xcheck-selftest
+
+.PHONY: model-check function-check ci ci-parts
 
 # Whole sign-off from a clean checkout: the base, the ECO, the grade, the spare database and revision 1
 # to GDS with their hand-off views, the project's own checks, and the sign-off command on every check,
@@ -428,6 +436,7 @@ signoff: handoff check-views-selftest check-floorplan check-cells scan-sim xchec
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-spare
 	$(MAKE) signoff-rev1
+	$(MAKE) signoff-compact
 
 # The ECO on the signed-off base, its own checks, its hand-off views, the figures of the integration
 # notes and its whole sign-off
@@ -848,10 +857,15 @@ rev1-handoff: LOGS := $(REV1)/logs
 signoff-spare: kit-update spare-checks spare-handoff
 	signoff run $(SIGNOFF_CONFIG) -D variant=spare $(SIGNOFF_FLAGS)
 
-signoff-rev1: kit-update rev1-checks rev1-handoff spare-picture
+signoff-rev1: kit-update rev1-checks rev1-handoff spare-picture rev1-picture
 	signoff run signoff/dme_rev1.toml $(SIGNOFF_FLAGS)
 
-.PHONY: spare-picture spare-handoff rev1-handoff signoff-spare signoff-rev1
+# Small picture of the routed revision 1, the database of the 120 Hz chip, for the README
+rev1-picture: $(REV1)/rev1_final.gds
+	PICTURE_DEF=$(REV1)/rev1_final.def PICTURE=$(REV1_REPORTS)/rev1_route_small.png PICTURE_ROUTED=1 PICTURE_HEIGHT=600 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(FLOW)/picture.tcl > $(REV1)/logs/rev1_picture.log 2>&1
+
+.PHONY: spare-picture spare-handoff rev1-handoff signoff-spare signoff-rev1 rev1-picture
 
 # Figures of the integration notes from the spare and revision 1 databases, one corner and one mode
 # a session, with the updated kit
@@ -875,3 +889,92 @@ spare-figures: LOGS := $(SPARE)/logs
 rev1-figures: LOGS := $(REV1)/logs
 
 .PHONY: spare-figures rev1-figures
+
+# Compact derivative dme_compact
+#
+# Revision 1 from synthesis on the updated kit in an outline about a fifth smaller, with its own
+# configuration (flow/dme_compact.mk) in a make of its own, once the kit update, the revision 1
+# sources and the release base's floorplan, whose pins it keeps in order, stand.
+COMPACT_MAKE := $(MAKE) GRADE=dme_compact
+COMPACT_FLOW := flow/dme_compact
+
+compact: kit-update rev1-sources $(BUILD)/2_floorplan.odb
+	$(COMPACT_MAKE) gds
+
+compact-place: kit-update rev1-sources $(BUILD)/2_floorplan.odb
+	$(COMPACT_MAKE) place compact-trial
+
+# Spare cells as placed, by cell, with the reach of their clusters, from a database of the compact
+# $(call spare_report,database,report folder,stage)
+define spare_report
+$(call timed,spare_list_$(3),STAGE_DB=$(1) SPARE_LIST=$(2)/spare_cells_$(3).txt SPARE_STAGE=$(3) $(PNR) \
+  $(COMPACT_FLOW)/spare_list.tcl)
+python3 flow/spare/plan.py $(BUILD)/spare_geometry.txt --placed $(2)/spare_cells_$(3).txt \
+  --out $(2)/clusters_$(3).txt | tee $(2)/reach_$(3).txt
+endef
+
+# Placement reports of the compact (in its own make): the eleven loop stages and the path classes,
+# the strip's density and the realigned-row crossing, and the spares
+compact-trial: $(BUILD)/3_2_place.odb
+	$(call timed,loop_place,STAGE_DB=$(BUILD)/3_2_place.odb LOOP_TABLE=$(REPORTS)/loop_place.txt $(PNR) \
+	  $(FLOW)/loop_table.tcl)
+	$(call timed,trial_place,STAGE_DB=$(BUILD)/3_2_place.odb TRIAL_REPORT=$(REPORTS)/trial_place.txt $(PNR) \
+	  $(COMPACT_FLOW)/trial.tcl)
+	$(call spare_report,$(BUILD)/3_2_place.odb,$(REPORTS),placed)
+	@cat $(REPORTS)/loop_place.txt $(REPORTS)/trial_place.txt
+
+# The flow's own static drop on the compact's placement and on the released spare database, whose
+# sign-off figures calibrate it, for sizing the grid below M9 (in the compact's make)
+compact-ir-trial: $(BUILD)/3_2_place.odb
+	@mkdir -p $(BUILD)/ir
+	$(call timed,ir_compact,IR_DB=$(BUILD)/3_2_place.odb IR_REPORT=$(BUILD)/ir/compact.txt IR_ACTIVITY=0.05 \
+	  IR_LABEL=compact $(PNR) $(COMPACT_FLOW)/ir.tcl)
+	@test -f build/spare/spare_final.odb || { echo "compact-ir-trial: no spare database (make spare)"; exit 1; }
+	$(call timed,ir_spare,IR_DB=build/spare/spare_final.odb IR_REPORT=$(BUILD)/ir/spare.txt IR_ACTIVITY=0.05 \
+	  IR_LABEL=spare $(PNR) $(COMPACT_FLOW)/ir.tcl)
+	@grep -h "worst drop" $(BUILD)/ir/compact.txt $(BUILD)/ir/spare.txt
+
+# The compact's own checks on its routed database (in its own make): floorplan and scan targets,
+# chains, Vt shares and banned cells, the scan shift and the four-state reset run of revision 1,
+# the loop table, the figures of the integration notes, the spares, the pin table beside revision 1
+# and the hand-off views
+COMPACT_XCHECK = $(call SIM_RTL,dme_tb,$(REV1)/tb/dme_tb.sv $(REV1)/tb/sram_models.sv $(RTL),$(ICG_MODEL),+test=$(1))
+
+compact-checks: handoff check-views-selftest check-floorplan check-cells check-cells-selftest grade-check-cells \
+  grade-check-cells-selftest compact-trial loop-table grade-figures $(LVT_MODELS)
+	$(call timed,check_floorplan_final,$(call CHECK_FLOORPLAN,$(BUILD)/6_final.odb,placed))
+	$(call sim_run,scan_sim_final,$(call SCAN_SIM,$(BUILD)/6_final.v,$(SCAN_REPORT)),scan shift passed)
+	@test -n "$(ICG_MODEL)" || { echo "compact-checks: no model of the ICG cells in $(STDCELL)"; exit 1; }
+	$(call sim_run,xcheck_narrow,$(call COMPACT_XCHECK,narrow),BENCH PASS)
+	$(call sim_run,xcheck_resets,$(call COMPACT_XCHECK,resets),BENCH PASS)
+	$(call spare_report,$(BUILD)/6_final.odb,$(REPORTS),final)
+	klayout -zz -rd def=$(BUILD)/6_final.def -rd lefs="$(PICTURE_LEFS)" -rd plan=$(BUILD)/spare_plan.txt -rd reach=20 \
+	  -rd out=$(REPORTS)/spare_clusters.png -r flow/spare/picture.py
+	python3 $(COMPACT_FLOW)/pin_table.py $(REV1)/rev1_final.def $(BUILD)/6_final.def --out $(REPORTS)/pin_table.rst
+
+# Each rail's static drop in the compact's sign-off report against the block's aim of 2.09%, and
+# the share of the 3% limit that it leaves the chip's grid
+COMPACT_REPORT := build/signoff/dme_compact/report.json
+compact-ir-share:
+	python3 $(COMPACT_FLOW)/ir_share.py $(COMPACT_REPORT) --aim 2.09 --limit 3 --report $(REPORTS)/ir_share.txt
+
+# A report whose VSS drop is raised above the aim must fail.
+compact-ir-share-selftest:
+	@mkdir -p $(SELFTEST)
+	python3 $(COMPACT_FLOW)/ir_share.py $(COMPACT_REPORT) --raise VSS=2.5 --write $(SELFTEST)/ir_high.json
+	$(call expect_fail,ir_share,python3 $(COMPACT_FLOW)/ir_share.py $(SELFTEST)/ir_high.json --aim 2.09 --limit 3 \
+	  --report $(SELFTEST)/ir_share.txt,VSS drops 2.500%)
+
+# The compact to GDS with its checks, hand-off views and a whole sign-off, once revision 1, whose ports
+# and pin order it keeps, stands
+signoff-compact: kit-update rev1 $(BUILD)/2_floorplan.odb $(BUILD)/6_final.gds
+	$(COMPACT_MAKE) gds compact-checks
+	signoff run signoff/dme_compact.toml $(SIGNOFF_FLAGS)
+	$(COMPACT_MAKE) compact-ir-share compact-ir-share-selftest
+
+# The compact in CI: its flow through placement, its floorplan checks and sign-off's early check
+ci-compact: kit-update rev1-sources $(BUILD)/2_floorplan.odb
+	$(COMPACT_MAKE) check-floorplan early
+
+.PHONY: compact compact-place compact-trial compact-ir-trial compact-checks compact-ir-share compact-ir-share-selftest signoff-compact \
+  ci-compact
