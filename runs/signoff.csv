@@ -73,3 +73,18 @@ dme_950,setup_slack_ns,0.033514
 dme_950,synth_cells,44866
 dme_950,timed_endpoints,44281
 dme_950,wire_length_um,476460
+dme_compact,bench_block_cycles,12
+dme_compact,cell_area_um2,8674.88
+dme_compact,core_area_um2,32390.3
+dme_compact,die_area_um2,33987.1
+dme_compact,die_aspect,1.40035
+dme_compact,excepted_endpoints,744
+dme_compact,exceptions,10
+dme_compact,hold_slack_ns,0.011675
+dme_compact,max_delays_ns,1.1223
+dme_compact,period_ns,1.1223
+dme_compact,power_mw,83.8549
+dme_compact,setup_slack_ns,0.038136
+dme_compact,synth_cells,44895
+dme_compact,timed_endpoints,44497
+dme_compact,wire_length_um,467587

@@ -160,11 +160,15 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Pins: the release's, each on its edge and layer and in its order along the edge, with its
-# position along the edge scaled to the new edge and kept on its own layer's track grid
+# position along the edge scaled to the new edge. Pins on M4 and M6, or M5 and M7, stand a few nm
+# apart in the release, so every pin moves by whole steps of 0.192 um, a multiple of both layers'
+# pitches, and a pin whose step would pass its predecessor's takes the predecessor's shift. The
+# order along each edge then stays the release's, and every pin stays on its own track grid.
 source $::env(OUTLINE)
 if {$outline_dbu != $dbu} {
   error "floorplan: the release's outline is in $outline_dbu units a micron, the design in $dbu"
 }
+set pin_step [expr {round(0.192 * $dbu)}]
 lassign $outline_die old_x0 old_y0 old_x1 old_y1
 set die_box [$block getDieArea]
 set new_x1 [$die_box xMax]
@@ -173,10 +177,9 @@ set scale_x [expr {double($new_x1) / ($old_x1 - $old_x0)}]
 set scale_y [expr {double($new_y1) / ($old_y1 - $old_y0)}]
 set tech [[ord::get_db] getTech]
 set pin_sides {}
+set by_side {}
 foreach shape $outline_pins {
   lassign $shape name layer x0 y0 x1 y1
-  set layer_object [$tech findLayer $layer]
-  set pitch [expr {[$layer_object getDirection] eq "HORIZONTAL" ? [$layer_object getPitchY] : [$layer_object getPitchX]}]
   if {$x0 == $old_x0} {
     set side west
   } elseif {$x1 == $old_x1} {
@@ -189,27 +192,41 @@ foreach shape $outline_pins {
     error "floorplan: the release's pin $name is on no edge"
   }
   dict set pin_sides $name $side
-  if {$side in {west east}} {
-    # along y: the shift from the old position is a whole number of tracks
-    set shift [expr {round(($y0 * $scale_y - $y0) / $pitch) * $pitch}]
-    set y0 [expr {$y0 + $shift}]
-    set y1 [expr {$y1 + $shift}]
-    if {$side eq "east"} {
-      set x0 [expr {$x0 - $old_x1 + $new_x1}]
-      set x1 [expr {$x1 - $old_x1 + $new_x1}]
+  set along [expr {$side in {west east} ? ($y0 + $y1) / 2.0 : ($x0 + $x1) / 2.0}]
+  dict lappend by_side $side [list $along $shape]
+}
+
+dict for {side shapes} $by_side {
+  set scale [expr {$side in {west east} ? $scale_y : $scale_x}]
+  set previous_along ""
+  foreach entry [lsort -real -index 0 $shapes] {
+    lassign $entry along shape
+    lassign $shape name layer x0 y0 x1 y1
+    set shift [expr {round(($along * $scale - $along) / $pin_step) * $pin_step}]
+    if {$previous_along ne "" && $along + $shift <= $previous_along + $previous_shift && $along > $previous_along} {
+      set shift $previous_shift
     }
-  } else {
-    set shift [expr {round(($x0 * $scale_x - $x0) / $pitch) * $pitch}]
-    set x0 [expr {$x0 + $shift}]
-    set x1 [expr {$x1 + $shift}]
-    if {$side eq "north"} {
-      set y0 [expr {$y0 - $old_y1 + $new_y1}]
-      set y1 [expr {$y1 - $old_y1 + $new_y1}]
+    set previous_along $along
+    set previous_shift $shift
+    if {$side in {west east}} {
+      set y0 [expr {$y0 + $shift}]
+      set y1 [expr {$y1 + $shift}]
+      if {$side eq "east"} {
+        set x0 [expr {$x0 - $old_x1 + $new_x1}]
+        set x1 [expr {$x1 - $old_x1 + $new_x1}]
+      }
+    } else {
+      set x0 [expr {$x0 + $shift}]
+      set x1 [expr {$x1 + $shift}]
+      if {$side eq "north"} {
+        set y0 [expr {$y0 - $old_y1 + $new_y1}]
+        set y1 [expr {$y1 - $old_y1 + $new_y1}]
+      }
     }
+    set bpin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $bpin [$tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
   }
-  set bpin [odb::dbBPin_create [$block findBTerm $name]]
-  odb::dbBox_create $bpin $layer_object $x0 $y0 $x1 $y1
-  $bpin setPlacementStatus PLACED
 }
 
 # No two pins on one layer may overlap or touch.
