@@ -36,6 +36,19 @@ common constraints, that no released case sets ``CTRL`` bit 3 (their
 values are 0x1 to 0x7), and that antenna rules have nothing to judge on
 ASAP7.
 
+After release 1.2 the plan of the compact derivative ``dme_compact`` was
+read against the requirements, the whole plan and the kit's LEF and
+Liberty sizes, by reading and arithmetic with no flow run. This gave five
+cases (R32 to R36), and the plan was fixed for each. In R35 the released
+pin count was right and only the plan's port table was stale. Points
+found sound include the 34,000 um2 limit (reachable at 70% with about
+7,840 um2 of cells, with about 1.2% of netlist growth left), the record
+SRAMs fitting the 151 um core with ``u_above`` under ``u_prior_1`` in R0
+or MY, pin tracks on every edge, the crossing capacity of the realigned
+and current-window rows on M6, the spares' count and reach, the taps, the
+port windows after each budget, and a frozen check of ports and pin order
+alone.
+
 Each row names the testbench run (``+test=NAME``) or the flow run that
 covers it, and the case where a run goes through several
 (``+cases=``). The runs are listed in ``design.json``; the flow reports
@@ -373,4 +386,67 @@ are under ``runs/``.
        N1); the cell check of the spare DEF (no banned cell) and the
        chain check (no flip-flop without scan); the revision 1 patch
        report, which lists every spare it connected (run Q1).
-
+   * - R32
+     - high
+     - The plan scaled the IR drop by the die's area (1.3 times, about
+       2.7%). The SRAMs' power keeps its area, but the standard cells'
+       24 mW moves from about 23,000 to about 14,000 um2, 1.65 times the
+       current density, so with the release's strap pitches the drop
+       lands between 2.7% and 3.5% a rail, and the chip keeps far less
+       than its 0.91%.
+     - The grid below M9 is sized from a static drop run on the first
+       floorplan with the synthesized netlist's power, for at most 2.09%
+       a rail, and the tracks it takes are counted in the congestion
+       map. The 3% limit stays.
+     - The drop runs on the first placements (``make compact-ir-trial``,
+       runs C1 and C5 of the compact's record: 2.62% a rail scaled with
+       the release's grid on the final floorplan, 1.37% with M7 and M8 at
+       half the pitch); the
+       M7 track count of the global route; sign-off's ir check of
+       ``dme_compact`` (run CF2: 1.06% on VDD, 1.27% on VSS).
+   * - R33
+     - medium
+     - The limit is 3% a rail, so a compact at 2.8% passes sign-off while
+       it leaves the chip 0.2%, and the levels' drops add.
+     - The block aims at 2.09% a rail, and a higher figure is published
+       as the new chip's share rather than hidden behind the limit.
+     - ``make signoff-compact`` runs ``compact-ir-share``, which holds each
+       rail's drop in the sign-off report to 2.09% and writes the chip's
+       share, and fails on a copy of the report with VSS at 2.5% (run
+       CF2); the integration notes, section Compact derivative.
+   * - R34
+     - medium
+     - With halos the cache is 93 to 95 um wide, so the east strip is
+       about 54 to 56 um, not 59, and holds the SAD array, depth stage
+       and current-window buffers at 60 to 65% at the floorplan. The west
+       pair's realigned rows still run about 70 um to the strip, so that
+       stage gets no shorter while its load gets denser.
+     - Strip recomputed. The current-window buffers and the record logic
+       leave the strip above about 65%. The trial reports the crossing's
+       slack and detour and the eleven loop stages at placement.
+     - ``make compact-place`` (``compact-trial``): the loop table, the path
+       classes, the strip's density and the crossing at placement; the
+       congestion map of the placement's global route; zero overflow
+       before detailed routing (runs C7 and CF2).
+   * - R35
+     - low
+     - The plan's port table gave 679 pins while its text said 699. It
+       lacked the 4-bit ``*_frame`` field of every stream, so a pin-side
+       check written from the table would not match the netlist.
+     - Port table corrected with ``wf_frame``, ``cw_frame``, ``pr_frame``,
+       ``nr_frame`` and ``dp_frame``.
+     - Sign-off's frozen ports and pin order against the ``rev1``
+       database (run CF1 failed on 60 stacked pins, run CF2 passed); the
+       floorplan check's pin sides; the pin table in the integration
+       notes.
+   * - R36
+     - low
+     - The plan's schedule section counted seven register stages and one
+       cycle in the left-predictor loop, while the grade's loop table
+       counts eleven, so a trial checked against the schedule section
+       would not match the RTL.
+     - The schedule section now says that the frozen RTL has eleven
+       stages with one spare cycle, as the specification's schedule
+       lists them. The compact reports against that list.
+     - The compact's loop table of eleven stages at placement and after
+       routing (``make compact-place``, ``compact-checks``; run CF2).

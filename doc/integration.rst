@@ -1,33 +1,102 @@
 dme integration notes
 =====================
 
-These notes are for the team that puts ``dme`` into the chip. They
-describe the hand-off views of release 1.0 and what the chip level must
-provide and balance, and in their last section the speed grade
-``dme_950`` of release 1.1, whose release sign-off (run VK2) gave the
-figures of its run KF1. Ports, streams, registers and resets are specified
-in the dme interface document, and the design in the dme specification.
-Each figure names the run that made it. Runs V1 (base) and VE1 (ECO) are
-the release sign-off runs of ``runs/release.rst``. ``make eco-figures`` wrote
-the clock and port tables in run VE1 from the routed ECO database, with
-one corner and one mode loaded in each session of the timer.
+These notes are for the teams that put ``dme`` into a chip. They describe
+the hand-off views, what the chip level must provide and balance, and the
+figures of each database that a chip takes. Ports, streams, registers and
+resets are specified in the dme interface document, and the design in the
+dme specification. Each figure names the run that made it.
+
+Databases
+---------
+
+Each chip takes one database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chip
+     - database
+     - clock
+     - described in
+   * - 4K 120 Hz converter
+     - ``rev1``, revision 1, made on the spare cells of the ECO database
+       in metal and via layers only (runs QF1 and VQ1)
+     - 891 MHz
+     - the sections Hand-off set to Routing blockages and pin layers, and
+       section Spare cells and revision 1
+   * - 4K 144 Hz converter
+     - ``dme_950``, the speed grade (runs KF1, VK2 and VK4)
+     - 950.4 MHz
+     - section Speed grade dme_950
+   * - compact slot of a second, lower-cost converter
+     - ``dme_compact``, revision 1 from synthesis in an outline about a
+       fifth smaller
+     - 891 MHz
+     - section Compact derivative
+
+The other databases are kept only as the start of the ECO chain or for
+reference, and no chip takes them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - kept as
+   * - ``base``
+     - the layout on the installed kit, the start of the kit-update ECO,
+       and the reference of ``dme_950``'s frozen check
+   * - ``eco``
+     - the base on the updated kit, the start of the spare stage
+   * - ``spare``
+     - the ECO database with 840 spare cells, the start of revision 1 and
+       of any later metal-only change on the 823 spares left
+
+The sections from Hand-off set to Routing blockages and pin layers
+describe the 891 MHz block. Their clock, port and power figures are
+those of the ECO database, from the release sign-off runs V1 (base) and
+VE1 (ECO) of the record Releases. Revision 1 keeps the ECO's die, core,
+pins, pin order, macros and M8 and M9, and no cell of the ECO moved in
+the spare stage or the patch. Section Spare cells and revision 1 gives
+revision 1's own timing, power and IR figures beside the ECO's. ``make
+eco-figures`` wrote the clock and port tables in run VE1 from the routed
+ECO database, with one corner and one mode loaded in each session of the
+timer.
 
 Hand-off set
 ------------
 
-Two routed databases of the same RTL (frozen at commit c9513ee) are
-signed off:
+Each database has a set of hand-off views of its own:
 
-- the ECO database, on the updated kit (banned cells replaced, M1 to M7
-  capacitance 10% up). **This is the one to integrate.** Its views are
-  written by ``make eco-handoff`` into ``build/eco/handoff``, with the
-  updated kit's copy under ``build/kit_update``;
-- the base database, on the installed kit, kept for reference. Its views
-  are written by ``make handoff`` into ``build/flow/handoff``.
+.. list-table::
+   :header-rows: 1
 
-``make signoff`` builds both databases from a clean checkout and writes
-both sets. The ECO database with spare cells, and revision 1 made on
-them, have sets of their own (section Spare cells and revision 1). The two sets hold the same files:
+   * - database
+     - written by
+     - into
+   * - ``rev1``
+     - ``make rev1-handoff``
+     - ``build/rev1/handoff``
+   * - ``dme_950``
+     - ``make GRADE=dme_950 handoff``
+     - ``build/dme_950/handoff``
+   * - ``dme_compact``
+     - ``make GRADE=dme_compact handoff``
+     - ``build/dme_compact/handoff``
+   * - ``eco``
+     - ``make eco-handoff``
+     - ``build/eco/handoff``
+   * - ``spare``
+     - ``make spare-handoff``
+     - ``build/spare/handoff``
+   * - ``base``
+     - ``make handoff``
+     - ``build/flow/handoff``
+
+The databases other than the base were built with the updated kit (banned
+cells replaced, M1 to M7 capacitance 10% up), whose copy lies under
+``build/kit_update``. ``make signoff`` builds these six databases from a
+clean checkout and writes every set. The sets hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -355,8 +424,10 @@ Test
 ----
 
 Scan is full: every flip-flop is an SDFH scan flip-flop, stitched by place
-into sixteen chains after the first global placement. The chains are the
-same in both databases (the ECO changes no flip-flop).
+into sixteen chains after the first global placement. The chains below
+are those of the base and the ECO, which changes no flip-flop. The spare
+flip-flops lengthen them in ``spare`` and ``rev1`` (section Scan chains
+after the spares).
 
 .. list-table::
    :header-rows: 1
@@ -472,10 +543,10 @@ Speed grade dme_950
 
 ``dme_950`` is the same block at 950.4 MHz (``clk`` period 1.0521 ns)
 for a 4K 144 Hz converter, built from the RTL on the updated kit and
-signed off on its own (run KF1, ``runs/dme_950.rst``). It drops into the
-place of release 1.0: the die, the core, every pin shape and its layer,
-the pin order and the M9 supply straps are those of the release, which
-sign-off's frozen check against the release base shows in run KF1, and
+signed off on its own (run KF1, the record Speed grade dme_950:
+sign-off). It drops into the place of release 1.0. The die, the core,
+every pin shape and its layer, the pin order and the M9 supply straps
+are those of the release, which sign-off's frozen check against the release base shows in run KF1, and
 its LEF abstract equals the ECO's in size, class, pins and routing
 blockages (``make GRADE=dme_950 grade-lef-compare``). The abstract adds
 blockages on the SLVT implant layers, which routing does not see.
@@ -535,7 +606,8 @@ share of each port path is 70 ps shorter than at 891 MHz. ``dp_ready``
 keeps 32.0 ps at SS. In the shift mode every port keeps over 3.9 ns of
 setup at SS and at least 18.0 ps of hold at FF. Sign-off's own worst
 slack of the whole block, on its own extraction, is +33.5 ps of setup at
-SS and +12.0 ps of hold at FF.
+SS (+502.9 ps in the shift mode) and +12.0 ps of hold at FF, +22.0 ps at
+TT and +34.8 ps at SS (run KF1).
 
 Power and leakage. Sign-off's power check runs the workload on the final
 netlist at the grade's period, at TT in the func mode:
@@ -718,10 +790,10 @@ with the updated rules (runs VE1, NF1 and QF1):
      - +46.8 ps
      - +45.6 ps
      - +45.2 ps
-   * - hold WNS at FF, func and shift
-     - +12.9 ps
-     - +9.8 ps
-     - +10.1 ps
+   * - hold WNS at SS, TT, FF, func and shift
+     - +38.6, +24.7, +12.9 ps
+     - +22.9, +15.9, +9.8 ps
+     - +22.9, +15.9, +10.1 ps
    * - ``clk`` mean arrival at SS, TT, FF
      - 271.8, 207.2, 171.9 ps
      - 272.0, 207.4, 172.1 ps
@@ -738,6 +810,20 @@ with the updated rules (runs VE1, NF1 and QF1):
      - 9,214.7 um2, 57.2%
      - 9,336.8 um2, 57.5%
      - 9,336.8 um2, 57.5%
+   * - DRC beyond the stock markers
+     - 0 (45,890 markers)
+     - 0 (46,159 markers)
+     - 0 (46,161 markers)
+
+In the shift mode setup keeps +607.9 ps at SS in ``spare`` and
++604.6 ps in ``rev1``. Against the ECO database the spare stage added 882
+cells (840 spares and 42 hold buffers) and rerouted 593 nets, and it
+moved, removed and resized none (run NF1). Revision 1 added, removed,
+moved and resized no cell of ``spare`` and rerouted the patch's 57 nets
+(run QF1). Sign-off gives the ``clk`` latency at SS and the skew as
+272.04 and 27.248 ps in ``spare`` and 272.08 and 27.246 ps in ``rev1``.
+They differ through the coupling of the new wires, although no clock
+wire moved.
 
 The spares add 0.18 mW (their leakage and the clock pins of 120
 flip-flops) and move the IR drop by less than 0.01%. The worst hold path
@@ -782,6 +868,218 @@ pin, and the 0.04 ps shift of the mean picked another register, whose
 derated arrival differs by a few ps. The hold columns at FF, where the
 reference did not move, agree within 0.2 ps.
 
+Compact derivative
+------------------
+
+``dme_compact`` (run CF2) is revision 1 for the compact slot of a second,
+lower-cost converter, built from synthesis on the updated kit in a die of
+155.790 x 218.160 um (33,987 um2, 22.8% below the release's) with a core
+of 151.470 x 213.840 um at the same 2.16 um margin. It has revision 1's
+function, ports, registers, ``ID`` (0x444D4502) and ``CTRL.depth_invert``,
+the release's clocks, port budgets and corners, and signs off against its
+own locked limits (``signoff/dme_compact.limits.toml``). ``make compact``
+builds it under ``build/dme_compact``, and ``make signoff-compact`` writes
+the same set of hand-off views as the release into
+``build/dme_compact/handoff``, with the compact's own abstract, Liberty
+and SDC.
+
+Pins
+~~~~
+
+The 699 signal pins stand on the release's edges and layers in the
+release's order along each edge, which sign-off's frozen check holds
+against ``rev1`` (run CF2). Each pin's place along its edge is the
+release's scaled to the new edge by 0.8785 (north and south) or 0.8783
+(west and east), in whole steps of 0.192 um, so that it keeps its track.
+Where the release stacks an M5 and an M7 pin (or M4 and M6) a few nm
+apart, both move by the same step. A chip that routes to the release's
+pins can keep its order and stretch each bus to the spans below:
+
+.. Generated by flow/dme_compact/pin_table.py from build/rev1/rev1_final.def and build/dme_compact/6_final.def.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge
+     - pins
+     - layers
+     - release, 177.336 x 248.400 um (um along the edge)
+     - compact, 155.790 x 218.160 um (um along the edge)
+   * - ``wf_*``
+     - west
+     - 263
+     - M4, M6
+     - 104.076 to 208.236
+     - 91.404 to 184.620
+   * - ``cw_*``
+     - west
+     - 135
+     - M4, M6
+     - 16.620 to 245.964
+     - 14.508 to 216.012
+   * - ``pr_*``
+     - north
+     - 71
+     - M5, M7
+     - 84.368 to 120.848
+     - 74.192 to 107.024
+   * - ``nr_*``
+     - north
+     - 71
+     - M5, M7
+     - 79.404 to 120.108
+     - 69.804 to 106.284
+   * - ``dp_*``
+     - east
+     - 39
+     - M4, M6
+     - 186.348 to 198.672
+     - 163.692 to 174.480
+   * - ``apb_*``
+     - south
+     - 84
+     - M5, M7
+     - 0.780 to 158.352
+     - 0.780 to 139.152
+   * - ``scan_*, test_mode``
+     - south
+     - 34
+     - M5, M7
+     - 0.972 to 176.556
+     - 0.972 to 155.052
+   * - ``clk, rst_n``
+     - south
+     - 2
+     - M5, M7
+     - 107.628 to 157.840
+     - 94.572 to 138.640
+
+The supply pins are the release's four vertical M9 straps for each net,
+1.6 um wide, at the same x (``VDD`` at 9.36, 52.56, 95.76 and 138.96 um,
+``VSS`` 3.2 um west of each), over the compact's whole height. Below
+them the block-internal M8 straps and the M7 straps stand every 10.8 um,
+half the release's pitch.
+
+Timing, power and IR beside revision 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's figures (runs QF1 and CF2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``rev1`` (QF1)
+     - ``dme_compact`` (CF2)
+   * - setup WNS at SS, func and shift
+     - +45.2 and +604.6 ps
+     - +38.1 and +412.4 ps
+   * - hold WNS at SS, TT, FF, func and shift
+     - +22.9, +15.9, +10.1 ps
+     - +25.6, +18.2, +11.7 ps
+   * - ``clk`` latency at SS and skew
+     - 272.08 and 27.246 ps
+     - 271.57 and 23.740 ps
+   * - SRAM clock ahead of the registers at FF
+     - 56 to 74 ps (ECO database)
+     - 60.7 to 79.1 ps (flow timer)
+   * - power at TT on the workload (estimate), leakage
+     - 85.28 mW
+     - 83.85 mW, 1.43 mW of leakage
+   * - cells synthesized, placed, cell area
+     - 42,445, 67,201, 9,336.8 um2
+     - 44,895, 54,298, 8,674.9 um2
+   * - utilization at the floorplan and placed
+     - 52.96%, 57.5%
+     - 70.08% with the planned spares (run C7), 71.11% placed, 72.85% routed
+   * - Vt shares
+     - LVT and RVT, no SLVT
+     - LVT 16.79%, RVT 83.21%, no SLVT
+   * - wire length
+     - 514,536 um
+     - 467,587 um
+   * - DRC beyond the stock markers
+     - 0 (46,161 markers)
+     - 0 (48,784 markers)
+
+The loop stages and the port classes keep positive slack at every
+stage of the flow. The flow's timer on the routed compact, one corner a
+session (``make GRADE=dme_compact grade-figures``), gives by interface:
+
+.. list-table:: Worst slack by interface in the func mode (ps), flow timer, run CF2
+   :header-rows: 1
+
+   * - ports
+     - setup at SS, in / out
+     - hold at FF, in / out
+   * - west: ``wf_*``, ``cw_*``
+     - 30.9 / 350.2
+     - 18.7 / 64.5
+   * - north: ``pr_*``, ``nr_*``
+     - 43.1 / 266.7
+     - 27.6 / 37.9
+   * - east: ``dp_*``
+     - 54.3 / 141.5
+     - 33.9 / 36.4
+   * - south: ``apb_*``
+     - 4,168.9 / 4,652.8
+     - 28.2 / 52.1
+   * - south: ``scan_*``, ``test_mode``
+     - 221.7 / 138.7
+     - 16.0 / 51.5
+
+Static IR drop. Sign-off computes the block's drop with ideal supplies on
+the M9 straps at the power of the workload at TT, SRAM estimates
+included. The block aims at 2.09% a rail, the release's figure, so that a
+chip that gave the release's block 0.91% of the 3% limit for its own
+grid can give the compact at least as much. ``make signoff-compact``
+writes the comparison (``compact-ir-share``):
+
+.. list-table:: Static IR drop at TT (run CF2)
+   :header-rows: 1
+
+   * - rail
+     - block's drop
+     - aim
+     - left to the chip's grid of the 3% limit
+   * - ``VDD``
+     - 1.06% (7.43 mV)
+     - 2.09%
+     - 1.94%
+   * - ``VSS``
+     - 1.27% (8.86 mV)
+     - 2.09%
+     - 1.73%
+
+The compact's drop is below the release's, because its M7 and M8 straps
+stand at half the pitch, so a chip can give it the release's share or
+more.
+
+Spare map
+~~~~~~~~~
+
+The compact carries revision 1's clusters of fourteen cells, placed in
+the flow after global placement: 44 on a 32 x 28 um grid over the
+standard-cell area and 7 local ones by the register unit's ``pclk``
+registers (3) and the depth packing (4), 714 spares in all. No point of
+the standard-cell area is more than 20.1 um from a cluster's centre, and
+no cell more than 2.8 um from its own cluster's centre (run CF2). The
+grid clusters are RVT and the local ones LVT. Every spare is dont_touch,
+its inputs are tied and its outputs open, and the 102 flip-flops hang on
+leaves of their own clock and sit in its scan chains.
+``build/dme_compact/reports/spare_cells_final.txt`` lists every spare
+with its place, and ``spare_clusters.png`` beside it shows the clusters
+over the layout. No spare is used yet.
+
+Test
+~~~~
+
+The compact has the release's sixteen chains: 15 chains of 662 or 663 flip-flops on ``clk`` and one of 375 on ``pclk``, with the 102 spare flip-flops among them. The scan
+shift simulation passes through all of them on the routed netlist, and
+the four-state reset runs pass on revision 1's RTL (``make
+signoff-compact``).
+
 Limitations
 -----------
 
@@ -800,23 +1098,34 @@ Limitations
   same 13 rules: V5.M6.AUX.2 10,500; V4.M5.AUX.2 9,950; V7.M8.AUX.2
   5,264; M1.S.2 4,868; LIG.S.4-5 4,637; V2.M3.AUX.2 4,314; V6.M7.AUX.2
   3,838; M4.S.5 1,853; M5.S.5 448; V0.S.1 104; LIG.LISD.S.7 60; M4.S.3
-  36; M4.S.4 18; 45,890 in all. Both counts are of the sampled windows
-  only.
+  36; M4.S.4 18; 45,890 in all. The other databases have markers in
+  the same 13 rules only, 43,061 in ``dme_950`` (run KF1), 46,159 in
+  ``spare`` (run NF1) and 46,161 in ``rev1`` (run QF1). Every count is of
+  the sampled windows only.
 - **LVS** traces the GDS's metal and vias to every cell pin; no device is
   extracted, since ASAP7 has no LVS deck, and the SRAMs are black boxes.
-- **Equivalence** of the routed netlist with the RTL is proved with
-  ``scan_en`` = 0 and without the scan outputs; sign-off's RTL check
-  rests 133 of 32,232 compare points of the base (run V1) on 20,000
-  random cycles rather than a proof.
+- **Equivalence.** Sign-off compares the routed netlist with ``scan_en``
+  = 0 and without the scan outputs. Its equiv check proves the netlist
+  against the synthesized one. Its rtl check compares it with the RTL
+  and rests some compare points on random cycles rather than a proof,
+  133 of 32,232 in the base (run V1) and 132 of 32,320 in ``spare`` (run
+  NF1). For ``rev1`` the equiv check proved the patched netlist against
+  revision 1 synthesized, and the rtl check compared it with the
+  revision 1 RTL (run QF1), whose record gives no count of such points.
+  The equivalence checker gave no answer on the patched netlist (Tools of
+  the dme flow, section Revision 1).
 - **Two mutants survive** sign-off's mutation check, and formal proofs
   show that neither can change an output: ``new_block`` in the record
   unit is redundant where it is read, and the reset value of the core's
-  copy of the frame width is never used (runs M3 and M4,
-  ``runs/formal.rst``). One step of the second proof's composition rests
-  on a written argument.
+  copy of the frame width is never used (runs M3 and M4, and M10 on the
+  revision 1 RTL, in the record Formal proofs of the surviving mutants).
+  One step of the second proof's composition rests on a written
+  argument.
 - **Banned cells.** Sign-off computes no count of the cells that the kit
-  update bans; the project's own check (``make eco-check-cells``) finds
+  update bans. The project's own check (``make eco-check-cells``) finds
   none in the ECO database, and its self-test finds 10,068 in the base.
+  The project's cell check finds none in ``dme_950`` (run KF1) or in
+  ``rev1`` (run Q1) either.
 - **Power** leaves glitches out, since the workload's activity comes from
   a run without cell delays.
 - **Views.** The sign-off command times the routed block itself and

@@ -703,3 +703,15 @@ frame's setting. For example, if frame n runs with ``depth_invert`` 0,
 from before frame n's last beat until frame n+1 has started, then the
 last beats of frame n carry d and every beat of frame n+1 carries
 255 - d.
+
+Compact derivative
+------------------
+
+``dme_compact`` is revision 1 built again from its RTL in a smaller
+outline (see the specification, section `Compact derivative dme_compact`).
+Its ports, streams, registers, ``ID`` (0x444D4502), resets and timing
+budgets are those of revision 1, and everything in this document holds for
+it as written for revision 1. Only its pins' places differ: each port keeps
+its edge, its layer and its order along the edge, and the positions spread
+over the smaller edges. The integration notes, section Compact derivative,
+give the pin spans.

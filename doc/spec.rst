@@ -991,14 +991,175 @@ change can follow the same steps.
    the patched DEF. Every other net, the clock trunks too, keeps its
    wiring to the last line of the DEF. A timing miss is mended with metal
    alone: another spare, a spare buffer or a shorter route.
-5. Prove the result. Sign-off's equiv compares the patched netlist with
-   the synthesized revision, and its rtl check and the equivalence
-   checker (``make rev1-checks``) compare it with the revision's RTL.
-   Sign-off's bench runs the revision's testbench on the patched netlist,
-   and the chain check and scan shift simulation run on the database.
+5. Prove the result. Sign-off's equiv proves the patched netlist against
+   the synthesized revision, and its rtl check compares it with the
+   revision's RTL, with some compare points resting on random cycles
+   rather than a proof. The equivalence checker (``make rev1-equiv``)
+   gave no answer on revision 1's patched netlist. Sign-off's bench runs
+   the revision's testbench on the patched netlist, and the chain check
+   and scan shift simulation run on the database.
 
 Revision 1 uses 3 flip-flops and 14 gates from seven clusters. The written
 copy's flip-flop moves its clock pin to the gated ``pclk`` of ``CTRL``
 writes and takes the written data bit 3 that the other registers' bit 3
 already use, and the committed copy moves to a leaf of the gated
 ``pclk`` of ``COMMIT``. The integration notes list the spares and nets.
+
+Compact derivative dme_compact
+------------------------------
+
+``dme_compact`` is revision 1 for the compact slot of a second,
+lower-cost converter, which has room for an outline of the same shape
+about a fifth smaller. It has the function of revision 1 (the patched
+copies of the RTL that make writes under build/rev1, ``ID`` 0x444D4502,
+``CTRL.depth_invert``, N_OFFSETS 9), the release's clocks, ports, port
+budgets and corners, and is built from synthesis on the updated kit with
+a floorplan, pins, grid and spares of its own. The testbench is the
+revision 1 bench at 891 MHz. The released databases keep rebuilding from
+the same commit. Its limits are the specification's for the compact, in
+``signoff/dme_compact.limits.toml``.
+
+Size
+~~~~
+
+The first synthesis of revision 1 on the updated kit, in LVT and RVT,
+gave 44,895 cells with 10,210 registers. The floorplan counts the scan
+netlist, the spares that the plan expects and the taps with the macros:
+
+=========================================  ==========
+item                                       area (um2)
+=========================================  ==========
+standard cells after the scan swap         7,688
+spares, 46 clusters of 1.98 um2 planned    91
+taps (5,931 cells)                         173
+macros                                     14,747
+core at 70%                                32,427
+=========================================  ==========
+
+A core of that area with a 2.16 um margin in a die 1.4 times as tall as
+wide gives a die of 34,010 um2, just over the limit of 34,000 um2, so the
+floorplan takes the widest core one site narrower whose die stays within
+it: a core of 151.470 x 213.840 um and a die of 155.790 x 218.160 um
+(33,987 um2, 1.4003 as tall as wide, 22.8% below the release). The
+utilization at the floorplan is 70.08%.
+
+Floorplan
+~~~~~~~~~
+
+::
+
+                      north: pr_*, nr_*
+     +---------------------------+----+--+----+-----+
+     | band above the cache      | p0 |ch| p1 |     |
+     +----+--+----+----+--+----+ |    |  |    |     |
+     | l0 |ch| l1 | l2 |ch| l3 | |    |  |    |     |
+     | c0 |  | c0 | c0 |  | c0 | +----+  +----+     |
+     |    |  |    |    |  |    |         | ab |     |
+     |----|  |----|----|  |----|  east   +----+     |  east: dp_*
+     | l0 |  | l1 | l2 |  | l3 |  strip: SAD array, |
+     | c1 |  | c1 | c1 |  | c1 |  depth stage       |
+     +----+--+----+----+--+----+                    |
+     | APB registers, crossings, pan, test          |
+     +----------------------------------------------+
+         south: apb_*, scan_*, test_mode, clk, rst_n
+     west: wf_*, cw_*
+
+The release's arrangement needs 160.6 um of core width along its north
+row, and the compact core is 151.5 um wide. The cache keeps its four
+columns of two stacked banks on the west, 92 um wide with the pins of
+each pair facing across a 12 um channel, on the release's 21.6 um south
+band (y 23.76 to 192.0 um). ``u_prior_0`` stands back to back with the
+last bank column against the north edge with its pins east, and
+``u_prior_1`` faces it across a 12 um channel. ``u_above`` stands below
+``u_prior_1`` in the same column, mirrored, so that its pins face the
+13 um left at the east edge. The east strip below the record SRAMs, from
+the cache's halo to the east edge (x 96.3 to 153.6 um, y 2.2 to
+129.6 um, 6,395 um2 less ``u_above``'s keep-out), takes the SAD array and
+the depth stage. The floorplan script finds every macro by query.
+
+A first floorplan put the cache against the north edge, which left a
+45 um south band. The ``clk`` pin sits in the south edge, and the upper
+banks' clock chains then came only 8 ps ahead of the registers at FF
+(run C1 of the compact's record), so the cache went back to the
+release's south band.
+
+The standard cells fill 59.2% of the strip after placement, below the 65%
+at which the current-window buffers and the record logic would have had
+to move out. The realigned rows of the west pair still run to the
+strip, and the stages of the left-predictor loop that cross it are the
+tightest at placement (section Timing below).
+
+Pins
+~~~~
+
+The 699 signal pins keep the release's edges, layers and order along
+each edge. Each pin's position along its edge is the release's scaled to
+the new edge (0.8785 along the north and south edges, 0.8783 along the
+west and east edges) and moved by whole tracks of its own layer, so that
+it stays on the track grid. The west edge carries 398 pins over 218 um.
+Sign-off's frozen check holds the ports and their order along each edge
+to revision 1's database. The supply pins are M9 straps across the
+block, as in the release.
+
+Power grid
+~~~~~~~~~~
+
+The compact draws the release's power in 23% less area, and its
+standard cells are about 1.65 times as dense. The grid below M9 was
+sized from the flow's own static drop at TT on the first placements,
+with each net fed over its M9 straps, the standard cells at a fixed
+activity and the SRAMs at the specification's estimates. The same run on
+the released spare database, whose sign-off drop is 1.99% on VDD and
+2.09% on VSS (run NF1), scales the flow's figures to sign-off's. With
+the release's pitches the scaled drop came to 2.62% on each rail, with
+the worst in the dense logic of the south-east. The aim is 2.09% per
+rail, so that the chip keeps its 0.91% of the 3% limit:
+
+====================================  ==============  ==============
+grid below M9                          VDD (scaled)    VSS (scaled)
+====================================  ==============  ==============
+release (M5, M6 5.4 um; M7, M8 21.6)   2.62%           2.62%
+M8 at 10.8 um                          2.11%           2.17%
+M8 at 10.8, M9 straps centred          2.33%           2.47%
+M8 at 10.8, M5 and M6 at 4.32 um       1.75%           1.58%
+M7 and M8 at 10.8 um                   1.37%           1.36%
+====================================  ==============  ==============
+
+The figures are from the final floorplan's placement (run C5 of the
+compact's record). We took M7 and M8 straps at 10.8 um, half the
+release's pitch. M8 carries no signal, and the M7 straps take 7% of the
+M7 tracks (813,086 of 870,220 in the global route's count), where M7 is
+13% used. The M5 and M6 straps keep their pitch, so the layers that the
+realigned rows and the current-window rows cross on keep all their
+tracks. Sign-off then measured 1.06% on VDD and 1.27% on VSS (run CF2),
+against the 1.37% and 1.36% that the scaled estimate gave.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares are revision 1's clusters of fourteen cells (section Spare
+cells under Revision 1) on the same 32 x 28 um staggered grid with a
+20 um reach, with three clusters by the register unit's ``pclk``
+registers and four by the depth packing. Since the compact is built from
+RTL, they go in with the flow: after global placement each cluster's
+cells are put at its centre, the gates are tied and set dont_touch, and
+the flip-flops go on the ``clk`` or ``apb_pclk`` port net. The scan
+stitch then takes the flip-flops into the chains of their clock, the
+tree builder gives them leaves, and detailed placement legalizes the
+clusters. Once the tree stands the flip-flops become dont_touch too. The
+placement's repair had changed 14 of the local clusters' LVT flip-flops
+to RVT (and in one run resized one), so the tree step first sets every
+spare flip-flop back to its cluster's cell. The compact has 51 clusters
+(44 on the grid, 7 local), 714 spares, with a reach of 20.1 um as placed.
+
+Timing
+~~~~~~
+
+The cycle and budgets are the release's. The tree step hangs the SRAM
+clocks on chains that start on the ``clk`` port's net beside the root
+buffer, with a repeater every 100 um. The root buffer stands about 70 um
+from the ``clk`` pin and from the first buffer towards the SRAMs, and a
+chain started from the root net there, as in the release, lost 35 ps to
+that branch at FF (run C2). A chain whose SRAMs are far enough ahead
+moves to the root buffer's output. The loop stages, port classes and the
+crossing of the realigned rows at placement are in the compact's record.

@@ -496,6 +496,96 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 9,337 (57.5%)
      - `release`_
+   * - C1
+     - before 5c16d08
+     - compact: first floorplan, cache against the north edge; placed, then the tree step stopped: SRAM clock 8.0 ps ahead at FF
+     - +19.3 (placed, ideal clocks)
+     - 0
+     - 
+     - 0 (placement estimate)
+     - 
+     - 7,688 synthesized (70.08% at the floorplan)
+     - `compact`_
+   * - C2
+     - before 5c16d08
+     - compact: cache on the south band; tree step stopped: SRAM clock 23.6 ps ahead at FF
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,688
+     - `compact`_
+   * - C3
+     - before 5c16d08
+     - compact: SRAM chains from the clk port's net, repeater every 60 um; tree step stopped: 1.4 ps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,688
+     - `compact`_
+   * - C4
+     - before 5c16d08
+     - compact: later tap at the root buffer's output, repeater every 100 um: SRAMs 56.6 to 76.7 ps ahead; tree step stopped on a resized spare flip-flop
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 7,688
+     - `compact`_
+   * - C5
+     - before 5c16d08
+     - compact: spare flip-flops set back at the tree step; routed, fill, GDS
+     - +24.6 (extracted, flow timer)
+     - 0
+     - +10.4 (FF)
+     - 0
+     - 0
+     - 
+     - `compact`_
+   * - C6
+     - before 5c16d08
+     - compact: M7 and M8 straps at 10.8 um; routed; partial sign-off (slack, electrical, clocks): PASS
+     - +7.5 (sign-off)
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 
+     - `compact`_
+   * - C7
+     - 5c16d08
+     - compact: spare flip-flops' thresholds set back; routed, fill, GDS
+     - +37.1 (extracted, flow timer)
+     - 0
+     - +13.1 (FF)
+     - 0
+     - 0
+     - 8,670 (72.8% with taps and macros)
+     - `compact`_
+   * - CF1
+     - 5c16d08
+     - whole sign-off of ``dme_compact``: FAIL on frozen pin order (60 pins), every other check passed
+     - +47.4 (extracted, updated rules)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 8,670 (72.8%)
+     - `compact`_
+   * - CF2
+     - de90e6b
+     - whole sign-off of ``dme_compact``: PASS, recorded
+     - +38.1 (extracted, updated rules)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 8,675 (72.8% with taps and macros)
+     - `compact`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.
@@ -511,3 +601,4 @@ recorded in `formal`_; they are not runs of the flow.
 .. _formal: formal.rst
 .. _spare: spare.rst
 .. _rev1: rev1.rst
+.. _compact: compact.rst

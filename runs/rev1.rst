@@ -104,8 +104,12 @@ flip-flop on one, the ``clk`` chains within one flip-flop), the cell
 check (no banned cell) and the scan shift simulation of all sixteen
 chains through the patched netlist. The equivalence checker found no
 partner for the spare flip-flops and gave no answer in either of its
-modes (``tools/README.rst``, section Revision 1), so sign-off's equiv and
-rtl checks carry the proof.
+modes (``tools/README.rst``, section Revision 1). Sign-off's equiv check
+proves the patched netlist against revision 1 synthesized, and its rtl
+check compares it with the revision 1 RTL, resting some compare points on
+random cycles rather than a proof, as it does for the base. So the
+patched netlist is proven against the synthesized revision, and against
+its RTL only up to those points.
 
 Sign-off (run QF1)
 ------------------
