@@ -1062,7 +1062,10 @@ Spare map
 The compact carries revision 1's clusters of fourteen cells, placed in
 the flow after global placement: 44 on a 32 x 28 um grid over the
 standard-cell area and 7 local ones by the register unit's ``pclk``
-registers (3) and the depth packing (4), 714 spares in all. No point of
+registers (3) and the depth packing (4), 714 spares in all: 51 of
+each gate type (NAND2x1, NOR2x1, INVx1, XOR2x1, XNOR2x1, AOI22x1,
+OAI22x1, AO22x1, BUFx2, BUFx4, TIEHIx1 and TIELOx1), 44 RVT and 7 LVT,
+and 102 SDFHx1 flip-flops, 88 RVT and 14 LVT. No point of
 the standard-cell area is more than 20.1 um from a cluster's centre, and
 no cell more than 2.8 um from its own cluster's centre (run CF2). The
 grid clusters are RVT and the local ones LVT. Every spare is dont_touch,

@@ -246,6 +246,19 @@ DRC marker beyond the 48,377 stock markers, and LVS passed.
 Sign-off (run CF2)
 ------------------
 
+.. image:: img/compact_route.png
+   :width: 240
+   :alt: routed compact, run CF2
+
+.. image:: img/compact_spares.png
+   :width: 240
+   :alt: spare clusters of the compact over its cells, with their 20 um reach
+
+The pictures are the routed database of run CF2 (the flow's
+``reports/route_small.png``) and its spare clusters in red over the cells
+with each cluster's 20 um circle (``reports/spare_clusters.png`` of
+``make GRADE=dme_compact compact-checks``).
+
 Run CF2 built the compact from synthesis with the corrected pins and
 signed it off with ``make signoff-compact`` at commit de90e6b:
 
@@ -298,6 +311,30 @@ signed it off with ``make signoff-compact`` at commit de90e6b:
    * - frozen ports / pin order
      - 0 / 60 changes
      - 0 / 0 changes
+
+On the routed database (``loop_route.txt``, extracted wires, propagated
+clocks) every loop stage and path class keeps its slack:
+
+::
+
+    stage   slack ps  work
+    0          215.5  left vector clamped, window column, shift and edge tests, first ring line
+    1          405.9  bank addresses, shared with the fill write
+    2          644.8  SRAM address of rows 0 to 3
+    3          141.8  SRAM read and realignment
+    4           52.2  absolute differences, first adder level, penalties
+    5           39.2  adder tree with the penalty operand
+    6          803.3  row group 0 to 3 held while rows 4 to 7 pass stage 5
+    7          153.8  sum of the two row groups
+    8          253.0  minimum within groups of three offsets
+    9          218.3  minimum over the three groups
+    10         253.4  minimum with the best earlier predictor, the block's winner
+    worst stage 39.2 ps
+
+    west inputs (wf, cw)                       30.9
+    north inputs (pr, nr_ready)                43.1
+    dp_ready                                   54.3
+    outputs                                   141.5
 
 The flow's own checks in the same run passed: the floorplan and scan
 targets at the floorplan, after placement and on the final database (die
