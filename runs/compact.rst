@@ -348,6 +348,10 @@ every stage at +39.2 ps or more, and the SRAM clocks stand 60.7 to
 79.1 ps ahead of the registers at FF (flow timer). Synthesis to GDS took
 under three minutes on 8 threads, and the sign-off 758 s on 10.
 
+Sign-off left no violation, so the compact needed no ECO on its routed
+database: the flow's own hold round on the extracted wires
+(``route_repair.tcl``) closed it.
+
 Not checked: as for revision 1, the SRAMs' timing and power are
 estimates, DRC ran on 71 of 352 windows and does not judge the stock
 markers, and LVS extracts no device. The rtl check rests 136 of 32,333
