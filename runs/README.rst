@@ -586,6 +586,66 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,675 (72.8% with taps and macros)
      - `compact`_
+   * - V5
+     - 015101f, fresh clone
+     - release sign-off of the base: PASS, record 17 of 17
+     - +34.2 (extracted)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 8,302 (55.0% with taps and macros)
+     - `release`_
+   * - VE5
+     - 015101f, fresh clone
+     - release sign-off of the ECO: PASS, record 17 of 17
+     - +46.8 (extracted, updated rules)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 0
+     - 9,215 (57.2%)
+     - `release`_
+   * - VK5
+     - 015101f, fresh clone
+     - release sign-off of ``dme_950``: PASS, record 16 of 16
+     - +33.5 (extracted, updated rules)
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 8,558 (55.7%)
+     - `release`_
+   * - VN2
+     - 015101f, fresh clone
+     - release sign-off of ``dme-spare``: PASS, record 17 of 17
+     - +45.6 (extracted, updated rules)
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
+   * - VQ2
+     - 015101f, fresh clone
+     - release sign-off of ``dme-rev1``: PASS, record 17 of 17
+     - +45.2 (extracted, updated rules)
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
+   * - VC1
+     - 015101f, fresh clone
+     - release sign-off of ``dme_compact``: PASS, record 17 of 17; release 1.3 made (137 min)
+     - +38.1 (extracted, updated rules)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0
+     - 8,675 (72.8%)
+     - `release`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.

@@ -20,6 +20,8 @@ release commit  databases                            release runs           run 
 1.0     389de08 base, eco                            V1, VE1                70 min
 1.1     4b4fd04 base, eco, dme_950                   V2, VE2, VK2           102 min
 1.2     88b053a base, eco, dme_950, spare, rev1      V4, VE4, VK4, VN1, VQ1 186 min
+1.3     015101f base, eco, dme_950, spare, rev1,     V5, VE5, VK5, VN2,     137 min
+                dme_compact                          VQ2, VC1
 ======= ======= ==================================== ====================== ========
 
 The run times are those of the 15-core machine, with 8 threads for the
@@ -788,3 +790,71 @@ The commits after 88b053a, up to 34f0ca4 with the records of the release
 runs, change records and documents, remove an unused first draft of the spare picture
 script (50db126) and move one line of the spare stage's reports to a
 file of its own (d8d212e). None of them changes a database.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit 015101f. It adds the compact derivative
+``dme_compact``, revision 1 built from synthesis on the updated kit in an
+outline 22.8% smaller for a second, lower-cost converter (the
+specification, section Compact derivative dme_compact, and the record
+Compact derivative dme_compact, runs C1 to C7, CF1 and CF2), and it runs
+the CI's parts side by side. The shared flow gained hooks that the
+compact uses (a spare script after global placement, a script once the
+clock tree stands, the SRAM clock tap), which leave the released
+databases as they were.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 was signed off from a fresh clone of commit 015101f into an
+empty folder beside the working one, with no ``build`` folder and an
+empty ``HOME``, by ``make signoff RELEASE=1``. The command built all six
+databases to GDS with their hand-off views and the project's own checks,
+and ran ``signoff run ... -j 10 --release`` on each: runs V5 (base), VE5
+(ECO), VK5 (grade), VN2 (spare), VQ2 (revision 1) and VC1 (compact).
+Each run's lock check compared the locked testbench, cases and limits,
+and each ``record`` check compared every recorded figure with
+``runs/signoff.csv``.
+
+======= ========================================================================
+run     verdict
+======= ========================================================================
+V5      ``SIGNOFF PASS dme-base: 29 passed; not applicable: frozen, antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VE5     ``SIGNOFF PASS dme-eco: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+VK5     ``SIGNOFF PASS dme_950: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 16 of 16
+VN2     ``SIGNOFF PASS dme-spare: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+VQ2     ``SIGNOFF PASS dme-rev1: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+VC1     ``SIGNOFF PASS dme_compact: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+======= ========================================================================
+
+The command ended with exit 0 after 137 minutes (8,246 s) on the 15-core
+machine, with 8 threads for the layout and 10 for each sign-off run. The
+longest check of each run (the deck or the IR drop) took 1,240 s (base),
+1,075 s (ECO), 1,204 s (grade), 1,188 s (spare), 1,166 s (revision 1)
+and 914 s (compact). After the compact's sign-off the run held each rail's
+drop to the aim of 2.09% (VDD 1.062%, VSS 1.266%, leaving the chip 1.938%
+and 1.734%) and saw that check fail on a report with VSS at 2.5%.
+
+Every figure in the six ``report.json`` files equals its row in
+``runs/signoff.csv`` to the row's six significant digits, read after the
+run, so the figures of runs V1 and VE1 (release 1.0), VK2 (release 1.1),
+NF1 and QF1 (release 1.2) and CF2 (the compact) hold for release 1.3. The
+clone's routed DEF, netlist and SPEF of all six databases equal those of
+the working build from which runs CF2 and the earlier records were made,
+byte for byte, and so do the hand-off views of the base, revision 1 and
+the compact (netlist, SPEF, LEF, both SDC files, the four Liberty views
+and the report of their order check), the only sets that the working
+build held. The GDS files of all six equal the working build's once the
+dates in their library and structure headers are blanked.
+
+Not checked here: the hand-off views of the ECO, the grade and the spare
+database were not compared, since the working build held none of them
+at the time. The open items of release 1.2 hold for release 1.3 and for
+the compact (the README lists them).
