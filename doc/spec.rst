@@ -1163,3 +1163,9 @@ chain started from the root net there, as in the release, lost 35 ps to
 that branch at FF (run C2). A chain whose SRAMs are far enough ahead
 moves to the root buffer's output. The loop stages, port classes and the
 crossing of the realigned rows at placement are in the compact's record.
+
+The plan made LVT the main threshold, with RVT where slack allows and
+SLVT only for a path class that needs it. Synthesis and repair, given LVT
+and RVT, put LVT on 16.8% of the routed cells and RVT on the rest, and
+timing closed without SLVT (run CF2), which keeps the leakage at the
+release's 1.4 mW.
