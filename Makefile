@@ -42,6 +42,13 @@ DONT_USE := *xp*_ASAP7* *DFFHQx4* *DFFLQ* SDF* DHL* DLL*
 # Design
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SDC := constraints/dme_func.sdc constraints/dme_shift.sdc constraints/dme_common.sdc
+
+# The grade, revision 1 and the compact take the released RTL with the status hold of eco/status,
+# which make applies to copies (under build/status for the grade).
+RELEASE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STATUS := build/status
+STATUS_PATCHES := eco/status/check.patch eco/status/rtl.patch
+STATUS_RTL := $(addprefix $(STATUS)/,$(RELEASE_RTL))
 SETUP := $(FLOW)/settings.tcl $(FLOW)/setup.tcl $(FLOW)/scan.tcl $(GRADE_FILES)
 
 # A stage runs again only when the content of its inputs changes: its stamp holds their hashes and
@@ -416,25 +423,25 @@ CI_THREADS := 5
 ci:
 	$(MAKE) -j $(CI_JOBS) THREADS=$(CI_THREADS) ci-parts
 
-ci-parts: function-check ci-rev1 ci-grade mutant-proofs mutant-proofs-rev1 ci-compact model-check ci-flow check-cells \
-  check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest xcheck xcheck-selftest
+ci-parts: function-check ci-rev1 ci-grade mutant-proofs mutant-proofs-rev1 mutant-proofs-status ci-compact model-check \
+  ci-flow check-cells check-cells-selftest equiv equiv-selftest early scan-sim scan-sim-selftest xcheck xcheck-selftest \
+  status-check status-check-selftest
 
 .PHONY: model-check function-check ci ci-parts
 
-# Whole sign-off from a clean checkout: the base, the ECO, the grade, the spare database and revision 1
-# to GDS with their hand-off views, the project's own checks, and the sign-off command on every check,
-# with its figures recorded under runs/
+# Whole sign-off from a clean checkout of the databases that the chips take: the grade, revision 1 and
+# the compact to GDS with their hand-off views, the project's own checks, and the sign-off command on
+# every check, with its figures recorded under runs/. The base, the ECO and the spare database are
+# built on the way to revision 1 but not signed off, since they keep the released RTL, whose core
+# reset can change the status while the APB side takes it.
 # make signoff RELEASE=1 runs the sign-off command with its release bars, under which nothing may be
 # open. A release compares its figures with the committed runs/signoff.csv, which the command will not
 # rewrite in the same run, so --record goes only with a run that is not a release.
 SIGNOFF_THREADS := 10
 RELEASE :=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record)
-signoff: handoff check-views-selftest check-floorplan check-cells scan-sim xcheck
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS)
-	$(MAKE) signoff-eco
+signoff: status-check status-check-selftest
 	$(MAKE) signoff-grade
-	$(MAKE) signoff-spare
 	$(MAKE) signoff-rev1
 	$(MAKE) signoff-compact
 
@@ -554,6 +561,43 @@ eco-figures: LOGS := $(ECO)/logs
 
 .PHONY: kit-update kit-update-selftest eco eco-check-cells eco-check-cells-selftest eco-handoff eco-figures
 
+# Status hold
+#
+# The status that the core hands to the APB side keeps its value through a core reset, and an
+# assertion beside the crossing fails when it changes in the pclk cycle before the APB side may take
+# it. The released RTL with the check's patch alone must trip that assertion in the testbench's
+# resets run, whose idle core resets step one clk period at a time through the transfers.
+$(STATUS)/sources.stamp: FORCE
+	$(call stamp,$(RELEASE_RTL) $(STATUS_PATCHES),)
+
+$(STATUS)/sources.done: $(STATUS)/sources.stamp
+	rm -rf $(STATUS)/rtl
+	mkdir -p $(STATUS)
+	cp -r rtl $(STATUS)/
+	for patch in $(STATUS_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --forward -s -d $(STATUS) < $$patch || exit 1; done
+	touch $@
+
+status-sources: $(STATUS)/sources.done
+
+STATUS_BAD := $(STATUS)/bad
+STATUS_CHECK = $(call SIM_RTL,dme_tb,tb/dme_tb.sv tb/sram_models.sv $(1),$(ICG_MODEL),+test=resets)
+
+status-check: $(STATUS)/sources.done
+	@test -n "$(ICG_MODEL)" || { echo "status-check: no model of the ICG cells in $(STDCELL)"; exit 1; }
+	$(call sim_run,status_check,$(call STATUS_CHECK,$(STATUS_RTL)),BENCH PASS)
+	$(call sim_run,status_xcheck_narrow,$(call XCHECK,$(STATUS_RTL),narrow),BENCH PASS)
+
+status-check-selftest:
+	@test -n "$(ICG_MODEL)" || { echo "status-check-selftest: no model of the ICG cells in $(STDCELL)"; exit 1; }
+	rm -rf $(STATUS_BAD)
+	mkdir -p $(STATUS_BAD)
+	cp -r rtl $(STATUS_BAD)/
+	patch -p1 --no-backup-if-mismatch --forward -s -d $(STATUS_BAD) < eco/status/check.patch
+	$(call sim_expect_fail,status_check_released,$(call STATUS_CHECK,$(addprefix $(STATUS_BAD)/,$(RELEASE_RTL))),BENCH PASS,before the APB side took it)
+
+.PHONY: status-sources status-check status-check-selftest
+
 # Speed grade dme_950
 #
 # The grade builds with its own configuration (flow/dme_950.mk) in a make of its own, once the kit
@@ -561,20 +605,20 @@ eco-figures: LOGS := $(ECO)/logs
 # fixes, so that is built first.
 GRADE_MAKE := $(MAKE) GRADE=dme_950
 
-grade: kit-update $(BUILD)/2_floorplan.odb
+grade: kit-update status-sources $(BUILD)/2_floorplan.odb
 	$(GRADE_MAKE) gds
 
-grade-place: kit-update $(BUILD)/2_floorplan.odb
+grade-place: kit-update status-sources $(BUILD)/2_floorplan.odb
 	$(GRADE_MAKE) place
 
 # The grade's own checks and its whole sign-off, once the release's abstract stands to compare with
-signoff-grade: kit-update eco-handoff frame-cycles frame-cycles-selftest
+signoff-grade: kit-update status-sources eco-handoff frame-cycles frame-cycles-selftest
 	$(GRADE_MAKE) grade-checks
 	signoff run signoff/dme_950.toml $(SIGNOFF_FLAGS)
 
 # The grade in CI: sign-off's function checks at the grade's period, its floorplan and cell checks,
 # and sign-off's early check on its placement
-ci-grade: kit-update $(BUILD)/2_floorplan.odb
+ci-grade: kit-update status-sources $(BUILD)/2_floorplan.odb
 	signoff run signoff/dme_950.toml --only lock,design,bench -j $(THREADS) --out build/signoff/ci-function-950
 	$(GRADE_MAKE) check-floorplan check-cells early
 
@@ -633,9 +677,9 @@ FRAME_BUDGET := 6600000
 frame_within = awk -v budget=$(1) '/^FIGURE frame_cycles/ { if ($$3 > budget) { print "frame-cycles: " $$3 " cycles, over " budget; bad = 1 } } \
   END { exit bad }' $(FRAME_BUILD)/frame_cycles.log
 FRAME_MODEL := $(FRAME_BUILD)/model/dme_frame_tb
-FRAME_SOURCES := tests/frame/dme_frame_tb.sv tb/sram_models.sv $(RTL)
+FRAME_SOURCES := tests/frame/dme_frame_tb.sv tb/sram_models.sv $(STATUS_RTL)
 
-$(FRAME_MODEL): $(FRAME_SOURCES) $(ICG_MODEL) tools/tools.mk
+$(FRAME_MODEL): $(STATUS)/sources.done tests/frame/dme_frame_tb.sv tb/sram_models.sv $(ICG_MODEL) tools/tools.mk
 	@test -n "$(ICG_MODEL)" || { echo "frame-cycles: no model of the ICG cells in $(STDCELL)"; exit 1; }
 	@mkdir -p $(FRAME_BUILD)
 	@$(call FRAME_SIM,dme_frame_tb,$(FRAME_SOURCES),$(ICG_MODEL),$(FRAME_BUILD)/model) > $(FRAME_BUILD)/build.log 2>&1 \
@@ -670,7 +714,7 @@ frame-cycles-selftest: $(FRAME_MODEL)
 # Revision 1
 #
 # The released RTL, model, testbench and cases are copied to build/rev1 and the patches of
-# eco/rev1 applied to the copies, so that the released files stay as they are. The patched
+# eco/rev1 and then of eco/status applied to the copies, so that the released files stay as they are. The patched
 # generator then writes the revision's cases beside the released ones, which must come out
 # unchanged.
 REV1 := build/rev1
@@ -679,7 +723,7 @@ REV1_COPIED := $(RTL) $(wildcard tb/*.sv) $(wildcard model/*.py) $(wildcard test
 REV1_RTL := $(addprefix $(REV1)/,$(RTL))
 
 $(REV1)/sources.stamp: FORCE
-	$(call stamp,$(REV1_COPIED) $(REV1_PATCHES),)
+	$(call stamp,$(REV1_COPIED) $(REV1_PATCHES) $(STATUS_PATCHES),)
 
 $(REV1)/sources.done: $(REV1)/sources.stamp
 	@test -n "$(REV1_PATCHES)" || { echo "rev1: no patches in eco/rev1"; exit 1; }
@@ -687,7 +731,7 @@ $(REV1)/sources.done: $(REV1)/sources.stamp
 	mkdir -p $(REV1)/tests
 	cp -r rtl tb model $(REV1)/
 	cp -r tests/cases $(REV1)/tests/
-	for patch in $(REV1_PATCHES); do \
+	for patch in $(REV1_PATCHES) $(STATUS_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch --forward -s -d $(REV1) < $$patch || exit 1; done
 	python3 $(REV1)/model/gen_cases.py
 	for case in tests/cases/*/; do diff -r $$case $(REV1)/$$case || { echo "rev1: released case $$case changed"; exit 1; }; done

@@ -1,7 +1,8 @@
-# Speed grade dme_950: the released RTL at 950.4 MHz on the updated kit, in a build folder of its own,
-# with LVT, RVT and SLVT, and the release base's outline and pins
+# Speed grade dme_950: the released RTL with the status hold at 950.4 MHz on the updated kit, in a
+# build folder of its own, with LVT, RVT and SLVT, and the release base's outline and pins
 
 BUILD := build/dme_950
+DESIGN_JSON := design_950.json
 KIT := $(abspath $(KIT_UPDATE))/platforms/asap7
 VTS := L R SL
 PNR := FLOW_HOME=$(abspath $(KIT_UPDATE)) $(PNR)

@@ -1,6 +1,6 @@
 # dme_950 sign-off: the speed grade's paths and lists. Its limits are in the locked dme_950.limits.toml,
 # and what it shares with the release in dme_design.toml.
-include = ["signoff/dme_950.limits.toml", "signoff/dme_design.toml"]
+include = ["signoff/dme_950.limits.toml", "signoff/dme_design.toml", "signoff/dme_status.toml"]
 name = "dme_950"
 design = "design_950.json"
 

@@ -2,7 +2,7 @@
 # are in the locked dme_compact.limits.toml, and what it shares with the release (macros, scan,
 # crossings, allowances) in dme_design.toml. Design, bench and cases are the revision 1 copies
 # under build/rev1, which make writes from the released files and eco/rev1.
-include = ["signoff/dme_compact.limits.toml", "signoff/dme_design.toml"]
+include = ["signoff/dme_compact.limits.toml", "signoff/dme_design.toml", "signoff/dme_status.toml"]
 name = "dme_compact"
 design = "design_rev1.json"
 

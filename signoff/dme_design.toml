@@ -1,5 +1,5 @@
-# dme sign-off: what the release and its speed grade share (macros, scan, crossings, allowances),
-# included by signoff/dme.toml and signoff/dme_950.toml
+# dme sign-off: what every database shares (macros, scan, crossings, allowances), included by each
+# configuration
 
 [[macro]]
 name = "fakeram_256x128"
@@ -37,18 +37,12 @@ reason = "a flip-flop copy of the core's synchronized reset, read as STATUS.core
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.status_frame_count", "u_regs.status_pan_x", "u_regs.status_pan_y", "u_regs.status_error",
-        "u_regs.status_enable", "u_regs.status_initial"]
-reason = "status that the core holds while its request is high; the APB side takes it only while the synchronized request is high and its own answer is low"
-
-[[crossing]]
-scheme = "qualified"
 from = ["u_regs.answer_new", "u_regs.ctrl_enable", "u_regs.ctrl_prior_valid", "u_regs.ctrl_pan_force",
         "u_regs.size_width", "u_regs.size_height", "u_regs.active_x_first", "u_regs.active_x_end",
         "u_regs.active_y_first", "u_regs.active_y_end", "u_regs.penalty_spatial", "u_regs.penalty_update",
         "u_regs.penalty_temporal", "u_regs.penalty_pan", "u_regs.step", "u_regs.depth_gain", "u_regs.depth_shift",
         "u_regs.depth_alpha", "u_regs.depth_background", "u_regs.pan_set_x", "u_regs.pan_set_y"]
-reason = "committed register values that the APB side holds while its answer is high (COMMIT writes wait meanwhile); the core takes them only on the synchronized answer"
+reason = "committed register values and the new flag, which the APB side holds while an answer that carries them is high, since COMMIT writes wait and an APB reset waits until the answer falls; under an answer without them an APB reset may change them, but the core takes them only on the synchronized answer with the flag set, and a core reset leaves them alone"
 
 [[allow]]
 what = "unread_input"
