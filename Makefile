@@ -598,6 +598,15 @@ status-check-selftest:
 
 .PHONY: status-sources status-check status-check-selftest
 
+# The base, the ECO and the spare database rebuild as released, with constraints that leave the
+# SRAMs' setup and hold times underated. Revision 1, the grade, the compact and every sign-off run
+# take the derate.
+ifeq ($(GRADE),)
+$(BUILD)/1_synth.v $(BUILD)/2_floorplan.odb $(BUILD)/3_2_place.odb $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb \
+  $(BUILD)/6_1_route.odb $(BUILD)/6_final.odb handoff $(ECO)/7_1_replace.odb $(ECO)/7_2_repair.odb \
+  $(ECO)/7_3_route.odb $(ECO)/eco_final.odb eco-handoff eco-figures: export SRAM_CHECK_DERATE := 0
+endif
+
 # Speed grade dme_950
 #
 # The grade builds with its own configuration (flow/dme_950.mk) in a make of its own, once the kit
@@ -895,6 +904,10 @@ rev1-handoff: $(REV1)/rev1_final.gds
 	$(call handoff_views,$(REV1)/handoff,$(REV1)/rev1_final,FLOW_HOME=$(abspath $(KIT_UPDATE)))
 
 spare-handoff: LOGS := $(SPARE)/logs
+
+# The spare database, like the base and the ECO, rebuilds with the release's constraints.
+$(SPARE)/geometry.txt $(SPARE)/8_1_insert.odb $(SPARE)/spare_final.odb spare-handoff spare-figures: \
+  export SRAM_CHECK_DERATE := 0
 rev1-handoff: LOGS := $(REV1)/logs
 
 # Whole sign-off of the spare database and of revision 1, after their own checks

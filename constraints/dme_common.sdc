@@ -10,9 +10,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAMs have only a typical view, so they take a 10% derate instead of 5%.
+# The SRAMs have only a typical view, so they take a 10% derate instead of 5%, on their delays and
+# on their setup and hold times. The release's base, ECO and spare databases were laid out without
+# the derate on the checks, and rebuild that way with SRAM_CHECK_DERATE set to 0.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+if {![info exists ::env(SRAM_CHECK_DERATE)] || $::env(SRAM_CHECK_DERATE) != 0} {
+  set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+  set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
+}
 
 # Crossings between clk and pclk
 set crossing_bound 1122.3

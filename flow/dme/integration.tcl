@@ -95,3 +95,19 @@ close $channel
 # The worst path into and out of the east ready input, in full
 write_report_title $report "dp_ready, worst setup path"
 report_checks -from [get_ports dp_ready] -path_delay max -format full_clock_expanded -digits 1 >> $report
+
+# The worst hold and setup paths into an SRAM data or control input. Their library check times
+# carry the SRAMs' 10% derate.
+set sram_inputs {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram_*"] -filter "direction == input"] {
+  if {![string match */clk [get_full_name $pin]]} {
+    lappend sram_inputs $pin
+  }
+}
+if {![llength $sram_inputs]} {
+  error "integration: no SRAM input pins"
+}
+write_report_title $report "SRAM inputs, worst hold path"
+report_checks -to $sram_inputs -path_delay min -format full_clock_expanded -digits 1 >> $report
+write_report_title $report "SRAM inputs, worst setup path"
+report_checks -to $sram_inputs -path_delay max -format full_clock_expanded -digits 1 >> $report
