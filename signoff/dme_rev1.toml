@@ -1,7 +1,7 @@
 # dme sign-off, revision 1: CTRL.depth_invert made by a metal-only change on the spare cells of the
 # spare database. Its limits are the release's locked dme.limits.toml; design, bench and cases are the
 # patched copies under build/rev1, and files.synth is revision 1 synthesized.
-include = ["signoff/dme.limits.toml", "signoff/dme_design.toml"]
+include = ["signoff/dme.limits.toml", "signoff/dme_design.toml", "signoff/dme_status.toml"]
 name = "dme-rev1"
 design = "design_rev1.json"
 
@@ -69,10 +69,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The nets whose pins the patch changes, as build/rev1/rev1_nets.txt lists them
+# The nets whose pins the patch changes, as build/rev1/rev1_nets.txt lists them: 57 for the depth
+# inversion and 9 for the status hold
 [[goal]]
 figure = "nets_rerouted"
-max = 57
+max = 66
 
 # The outline that the RTL freeze fixed
 [[goal]]

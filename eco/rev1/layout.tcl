@@ -2,9 +2,9 @@
 #
 # The cones come from revision 1 synthesized: three new flip-flops (written, committed and core
 # copies of CTRL.depth_invert), the inversion of the depth byte ahead of the packing and the
-# queue, bit 3 of the CTRL read and the new ID. Each spare input leaves its tie net, and each
-# existing pin that moves must be found on the net it leaves. Flip-flops store D and drive QN, so
-# a spare flop's QN (its scan output net) carries the inverted value.
+# queue, bit 3 of the CTRL read, the new ID and the status hold. Each spare input leaves its tie
+# net, and each existing pin that moves must be found on the net it leaves. Flip-flops store D
+# and drive QN, so a spare flop's QN (its scan output net) carries the inverted value.
 
 # Written copy: on the gated pclk of the CTRL writes beside written_ctrl_pan_force, D is the
 # written data bit 3, which the APB reset already clears. QN carries written_n.
@@ -81,3 +81,45 @@ spare_pin spare_53_ao B1 spare_53_low
 spare_pin spare_53_ao B2 spare_53_low
 spare_pin spare_53_ao Y rev1_read1
 move_pin _074783_ B _074783__split0_y rev1_read1
+
+# Status hold: the status registers load on start & !reset in place of start | reset, so that a core
+# reset leaves them alone. _042770_ is the start of a request, net4836 the inverted core reset,
+# _042771_ the old load enable (start | reset) and _042772_ its inverse. A NAND, an inverter and a
+# buffer make the new enable, and the old enable's inverter takes it, which turns _042772_ and its
+# copy net2763 into the new enable's inverse and the new enable.
+patch_net rev1_status_load_n
+spare_pin spare_53_nand A _042770_
+spare_pin spare_53_nand B net4836
+spare_pin spare_53_nand Y rev1_status_load_n
+patch_net rev1_status_load
+spare_pin spare_53_inv A rev1_status_load_n
+spare_pin spare_53_inv Y rev1_status_load
+patch_net rev1_status_load_buf
+spare_pin spare_53_buf4 A rev1_status_load
+spare_pin spare_53_buf4 Y rev1_status_load_buf
+move_pin _075060_ A _042771_ rev1_status_load
+
+# Every status pin on the old enable moves to the new one.
+foreach {inst pin} {
+  _075061__split0 A _075062__split0 A _075063__split0 A _075064__split0 A _075065__split0 A
+  _075066__split0 A _075067__split0 A _075068__split0 A _075069__split0 A _075074__split0 A
+  _075076__split0 A _075078__split0 A _075080__split0 A _075084__split0 A _080401__split0 A
+  _075082_ B2 _075086_ B1
+} {
+  move_pin $inst $pin _042771_ rev1_status_load_buf
+}
+
+# error_collect still clears on start | reset, so its five gates leave _042772_ for a spare
+# inverter of the old enable.
+patch_net rev1_collect_keep
+spare_pin spare_54_inv A _042771_
+spare_pin spare_54_inv Y rev1_collect_keep
+foreach inst {_075103_ _075104_ _075105_ _075106_ _075108_} {
+  move_pin $inst A _042772_ rev1_collect_keep
+}
+
+# status_initial, whose reset value was 1: it holds on !load in place of !start, and the reset term
+# of its AND goes to the cluster's tie-high.
+move_pin _080138__split1 B _042770_ rev1_status_load_buf
+move_pin _080138__split1 C _042770_ rev1_status_load_buf
+move_pin _080138_ C net4836 spare_53_high
