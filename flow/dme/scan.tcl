@@ -290,6 +290,12 @@ proc scan_enable_tree {pins fanout buffer level} {
     set half [expr {[llength $sorted] / 2}]
     lappend clusters [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
   }
+  # From the third level up a buffer drives the level below across much of the die, so a
+  # configuration may give those a stronger cell.
+  set master $buffer
+  if {$level >= 2 && [info exists ::scan_en_trunk_buffer]} {
+    set master $::scan_en_trunk_buffer
+  }
   set drivers {}
   set index 0
   foreach cluster $done {
@@ -303,7 +309,7 @@ proc scan_enable_tree {pins fanout buffer level} {
     }
     set x [expr {$sx / [llength $cluster]}]
     set y [expr {$sy / [llength $cluster]}]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $buffer] "scan_en_buf_l${level}_$index"]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] "scan_en_buf_l${level}_$index"]
     [$inst findITerm Y] connect $net
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED

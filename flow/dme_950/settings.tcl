@@ -3,6 +3,11 @@
 # Design
 set design_vts {L R SL}
 
+# Placement
+# The scan_en tree's top buffer drives the second level across half the die, which left up to
+# 0.342 ns of slew at SS with a BUFx4, over the 0.32 ns limit (run KF2).
+set scan_en_trunk_buffer BUFx12f_ASAP7_75t_R
+
 # Global route
 # The ready and valid inputs lose up to 36 ps at SS to their port buffers, which repair must see.
 set port_buffers_ahead_of_repair 1
