@@ -176,8 +176,11 @@ Clocks
 
 The two clocks are unrelated. Every crossing between them inside the
 block is bounded by one ``clk`` period, with no hold check, so the chip
-needs no relation between them. The uncertainty in the block's sign-off
-is 34 ps for setup and 8 ps for hold.
+needs no relation between them. ``apb_pclk`` may stop while
+``apb_presetn`` is high, also in the middle of a frame. A stop only
+delays the register transfer, and frames go on correctly once the clock
+runs again. The uncertainty in the block's sign-off is 34 ps for setup
+and 8 ps for hold.
 
 Insertion delay from the clock port to the registers' clock pins in the
 routed ECO database on the updated kit (run VE1, ``make eco-figures``),
@@ -479,9 +482,11 @@ Resets and the first cycles
 low, asynchronous to their clocks, and synchronized inside in two stages.
 Both act through synchronous resets, so **each clock must run while its
 reset is low**: an internal reset starts and ends two or three cycles of
-its clock after the port. A low pulse that the synchronizer samples has
-its full effect, so a pulse longer than one period of the domain's clock
-(with the flip-flops' setup) always acts.
+its clock after the port. Each reset must be low across at least three
+rising edges of its own clock (with the flip-flops' setup). A shorter
+pulse still resets its domain, but a beat or an access in the cycles
+after its release may be taken and then lost (the dme interface
+document, section Resets).
 
 - Power-up: the outputs are undefined until the internal reset has
   started, so a source must offer no beat, and a sink must take no beat,
@@ -491,17 +496,18 @@ its full effect, so a pulse longer than one period of the domain's clock
   low for 64 ``clk`` cycles (about 72 ns) and until the APB side has
   dropped any answer from before the reset, then fetches the committed
   register values (about two ``pclk`` and two ``clk`` cycles each way)
-  and starts its first frame when ``CTRL.enable`` is set. A beat offered
-  in the first cycle after the reset waits until the core has started a
-  frame. The APB registers keep their values.
+  and starts its first frame when ``CTRL.enable`` is set. After a pulse
+  of the minimum length or longer, a beat offered in the first cycle
+  after the reset waits until the core has started a frame. The APB
+  registers keep their values.
 - After ``apb_presetn``: ``apb_pready`` and ``apb_irq`` are low during the
-  reset; an access started in the first cycle after it waits until the
-  internal reset has released and any answer to the core has dropped (at
-  most four ``pclk`` cycles after the internal reset starts). The core
-  finishes its frame with the values it holds, and starts the next only
-  after the APB side is out of reset and has answered its register
-  transfer. It keeps its values until software writes the registers and
-  commits again.
+  reset. After a pulse of the minimum length or longer, an access started
+  in the first cycle after it waits until the internal reset has released
+  and any answer to the core has dropped (at most four ``pclk`` cycles
+  after the internal reset starts). The core finishes its frame with the
+  values it holds, and starts the next only after the APB side is out of
+  reset and has answered its register transfer. It keeps its values until
+  software writes the registers and commits again.
 
 The crossing paths from each reset port to its synchronizer are bounded
 by one ``clk`` period (1,122.3 ps); the chip should bring each reset from

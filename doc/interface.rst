@@ -140,7 +140,8 @@ Ports
    * - ``apb_pready``
      - out
      - 1
-     - low while the APB logic is in reset or a write must wait
+     - low outside the access phase, and in it while the APB logic is in
+       reset or a write must wait
    * - ``apb_pslverr``
      - out
      - 1
@@ -187,8 +188,10 @@ Window fill (``wf``)
   strip s = 0..S-1 and line index j = 0..31, in that nesting order (j
   fastest), one beat holds pixels x = 32s..32s+31 of line y = 4r-14+j,
   with y clamped to 0..4H-1 (the DMA repeats the edge lines). A frame is
-  32SH beats, four beats a block on average. Pixels at x >= 4W in the
-  last strip are not used and may hold any value.
+  32SH beats. A block row is 4W beats when W is a multiple of 8, and
+  4W + 16 beats when W is 4 mod 8, since its last strip is then half
+  used. Pixels at x >= 4W in the last strip are not used and may hold
+  any value.
 
 Records (``pr``, ``nr``)
   A record is 32 bits:
@@ -215,7 +218,11 @@ Frames
 
 The core runs one frame at a time. Between frames it exchanges values
 with the APB side (see `Register transfer`_); if the ``CTRL.enable``
-value that it then holds is 1, the frame starts.
+value that it then holds is 1, the frame starts. Once a frame has
+started, the core starts no register transfer until the frame ends, so a
+committed ``enable`` of 0 does not stop a frame whose streams never come.
+``COMMIT`` and ``STATUS.running`` then stay 1, and only a core reset
+ends the frame.
 
 Frame numbers
 ~~~~~~~~~~~~~
@@ -252,7 +259,9 @@ the ``cw`` beat:
   that beat. The ``frame_skip`` error bit is set, and the numbers are
   compared again once every stream holds a ``sof`` beat.
 
-In normal operation all numbers are equal and no frame is discarded. The
+In normal operation all numbers are equal and no frame is discarded,
+except that a ``pr`` frame that arrives late at a scene cut is
+discarded (section `Prior records`_). The
 comparison keeps the streams in step after anything that loses the start
 of a frame on one stream and not on another. For example, a core reset
 may come after the fill has delivered its ``sof`` beat of frame n and
@@ -288,14 +297,19 @@ ends after it has begun to drop a ``pr`` frame (after that frame's
 ``sof`` beat), the next frame drops the rest of that ``pr`` frame up to
 the next ``sof`` beat without setting ``pr_sof_missing``. Beats that
 come before any ``sof`` beat set it as usual in a frame that uses prior
-records.
+records. A ``pr`` frame whose ``sof`` beat arrives only after the frame
+that should drop it has ended is left to the next frame. If that frame
+uses prior records, it finds the number behind its own and discards the
+``pr`` frame with ``ERROR.frame_skip``, and ``pr`` beats before that
+``sof`` beat set ``pr_sof_missing``.
 
 So the memory fabric sends the records of every frame, numbered for the
 frame after it, and need not know which frames use them. When software
 clears ``prior_valid`` for frame n at a scene cut, frame n drops the
 records of frame n-1, and frame n+1 uses those of frame n. After a core
 reset the fabric may send records for the first frame or not, since that
-frame drops whatever arrives for it.
+frame drops whatever arrives for it before it ends. Records that arrive
+later are left to the next frame, as above.
 
 Outputs
 ~~~~~~~
@@ -315,46 +329,55 @@ Every input enters through a two-entry skid buffer behind a registered
 ready, and every output leaves from a register. A ready input acts in the
 cycle in which it is seen.
 
-With every source always valid and every sink always ready, a frame at
-least 48 blocks wide is searched at one block every 12 cycles in the
-steady state, 74.25 M blocks/s. At a frame's start the search waits until
-the fill has delivered the strips that its first block needs (strips 0
-and 1, 64 beats). The fill stops when a strip would overwrite one that
-the search still needs (see the specification's window cache). Frames
-narrower than 48 blocks are searched correctly but more slowly. ``cw``
-needs four beats per block, and ``pr`` one beat per two blocks. The
-search of row r needs the prior records of row r+1 before its first
-block, so ``pr`` runs about one row ahead.
+With every source always valid and every sink always ready, the search
+takes one block every 12 cycles in the steady state (74.25 M blocks/s)
+when W is at least 48 and a multiple of 8 and S is not 32k + 1 to
+32k + 5 for any k >= 1. The 4K width (W = 960, S = 120) is one of these.
+At a frame's start the search waits until the fill has delivered the
+strips that its first block needs (strips 0 and 1, 64 beats). The fill
+stops when a strip would overwrite one that the search still needs (see
+the specification's window cache). Frames of other widths are searched
+correctly but more slowly. In frames at least 48 blocks wide, each row
+start after the first costs up to 17 cycles when W is 4 mod 8 and up to
+91 cycles when S is 32k + 1 to 32k + 5. ``cw`` needs four beats per
+block, and ``pr`` one beat per two blocks. The search of row r needs the
+prior records of row r+1 before its first block, so ``pr`` runs about
+one row ahead.
 
 Fill pace
 ~~~~~~~~~
 
 The fill is taken in cycles 2, 5, 8 and 11 of each 12-cycle block and in
-every cycle in which no block is being searched. A block uses four fill
-beats on average and has four fill slots, so the fill gains on the
-search only while the search waits. A DMA that offers its beats in
-bursts therefore slows the search even when it averages one beat every
-three cycles, because the search cannot take a burst faster than it
-consumes it. What counts is how long the DMA leaves the core without a
-beat.
+every cycle in which no block is being searched. A block has four fill
+slots and, when W is a multiple of 8, uses four fill beats on average
+(section `Beat formats`_), so the fill gains on the search only while
+the search waits. A DMA that offers its beats in bursts therefore slows
+the search even when it averages one beat every three cycles, because
+the search cannot take a burst faster than it consumes it. What counts
+is how long the DMA leaves the core without a beat.
 
 An idle fill cycle is a cycle of the frame in which ``wf_ready`` is high
 and ``wf_valid`` has been low in that cycle and in the two before it (as
 seen at the rising edges that end them), so that the skid buffer can
 hold no beat. A pause is a run of idle fill
 cycles. With the other streams keeping up and ``dp_ready`` always high,
-a frame's depth beats leave at least as fast as this:
+the depth beats of a frame whose width keeps one block every 12 cycles
+(section `Pacing`_) leave at least as fast as this:
 
 .. math::
 
-   t_{last} - t_{first} \le 48 (D - 1) + idle + 2 \cdot pauses
+   t_{last} - t_{first} \le 48 (D - 1) + idle + 2 \cdot pauses + 2
 
 where t is the cycle in which a ``dp`` beat moves, D is the frame's
 number of ``dp`` beats (four blocks each), and idle and pauses are
 counted from the frame's first ``wf`` beat to its last ``dp`` beat. So
 each idle fill cycle costs the frame at most one cycle, and each pause
-two more. At 4K the added cycles must stay within the frame's 1.2 M spare
-cycles, less what the other streams and the register transfer take. A
+two more. The constant 2 covers a source without lead at the start of
+the frame. A DMA that offers one beat in every third cycle, for
+example, makes no idle fill cycle but completes strips 2 and 3 of row 0
+one cycle late each. At 4K the added cycles must stay within the
+frame's 1.2 M spare cycles, less what the other streams and the
+register transfer take. A
 DMA that sends 100 beats back to back and only then spends 200 cycles
 fetching the next 100 makes about 20,700 pauses and 4.1 M idle fill
 cycles in a 4K frame, so the bound allows it about 20 cycles per block,
@@ -455,16 +478,22 @@ Flow-control cases
 - A ``pr`` beat for a memory word whose previous contents have not yet
   been read waits (``pr_ready`` low).
 - A ``dp`` or ``nr`` sink that holds ready low stops the search once the
-  output queues are full; no beat is lost or sent twice.
+  output queues are full, and no beat is lost or sent twice. A stopped
+  ``dp`` sink lets the core start at most 24 blocks whose depth beats
+  have not moved (six beats).
 
 Resets
 ------
 
 Each domain has its own reset, synchronized inside in two stages, so an
 internal reset starts and ends two or three cycles of its clock after the
-port. At power-up the outputs are undefined until the internal reset has
-started, so a source must offer no beat, and a sink must take no beat,
-before the first reset of each domain has been released.
+port. Each reset must be low across at least three rising edges of its
+own clock, with the flip-flops' setup. A shorter pulse still resets its
+domain, but a beat or an access in the cycles after its release may be
+taken and then lost. At power-up the outputs are undefined until the
+internal reset has started, so a source must offer no beat, and a sink
+must take no beat, before the first reset of each domain has been
+released.
 
 Core reset (``rst_n`` low)
   Every core register returns to its reset value. The frame in progress
@@ -479,8 +508,9 @@ Core reset (``rst_n`` low)
   request from before the reset. It then fetches the committed values
   from the APB side without waiting for a new commit, starts the frame
   count at 0 and uses pan (0, 0) for its first frame unless the pan is
-  forced. A beat offered in the first cycle after the reset ends waits
-  until the core has started a frame.
+  forced. After a pulse of the minimum length or longer, a beat offered
+  in the first cycle after the reset ends waits until the core has
+  started a frame.
 
 APB reset (``apb_presetn`` low)
   Every APB register returns to its reset value, ``apb_pready`` is low,
@@ -495,11 +525,12 @@ APB reset (``apb_presetn`` low)
   out of reset and has answered the register transfer. That answer
   carries no new values, because the reset cleared any pending commit, so
   the core keeps its values until software writes the registers again
-  and commits. An access started in the first cycle after the reset ends
-  waits (``apb_pready`` low) until the internal reset has released and
-  any such answer has dropped. A reset pulse of any length that the
-  synchronizer (or, in test mode, the direct path) sees has these effects
-  in full.
+  and commits. After a pulse of the minimum length or longer, an access
+  started in the first cycle after the reset ends waits (``apb_pready``
+  low) until the internal reset has released and any such answer has
+  dropped. After a shorter pulse such an access may complete with no
+  wait state, and the internal reset then clears a write, while a read
+  returns the value from before the reset.
 
 Registers
 ---------
@@ -575,18 +606,22 @@ their reset values.
    * - 0x028
      - ``STATUS``
      - RO
-     - 0 ``core_reset``: the core is in reset. 1 ``running``: the
-       ``enable`` that the core holds after the last transfer. 2
+     - 0 ``core_reset``: the core is in reset, seen through a two-flop
+       synchronizer on ``apb_pclk``, so the bit rises and falls a few
+       ``apb_pclk`` cycles after the core's internal reset. 1 ``running``
+       (0): the ``enable`` that the core holds after the last transfer. 2
        ``commit_pending``.
    * - 0x02C
      - ``PAN``
      - RO
-     - 6..0 ``x``, 12..8 ``y``: the measured pan (histogram mode of the
-       last completed frame, 0 after a core reset), at the last transfer
+     - 6..0 ``x`` (0), 12..8 ``y`` (0): the measured pan (histogram mode
+       of the last completed frame, 0 after a core reset), at the last
+       transfer
    * - 0x030
      - ``FRAME_COUNT``
      - RO
-     - 15..0: frames completed since the core's reset, at the last transfer
+     - 15..0 (0): frames completed since the core's reset, at the last
+       transfer
    * - 0x034
      - ``ERROR``
      - RW1C
@@ -598,8 +633,10 @@ their reset values.
      - ``IRQ_STATUS``
      - RW1C
      - reset 0. 0 ``frame``: a transfer other than the initial one brought
-       a frame count that differs from ``FRAME_COUNT``. 1 ``error``: a
-       transfer brought an error bit.
+       a frame count that differs from ``FRAME_COUNT``. The first frame
+       transfer after an APB reset therefore sets it whenever the core has
+       completed a frame since its own reset, even if no frame has just
+       completed. 1 ``error``: a transfer brought an error bit.
    * - 0x03C
      - ``IRQ_ENABLE``
      - RW
@@ -643,7 +680,8 @@ To run frames: write ``FRAME_SIZE``, ``ACTIVE_X``, ``ACTIVE_Y``, the
 penalties and ``DEPTH``, then ``CTRL`` with ``enable`` set, then
 ``COMMIT``. To change values between frames, write them and ``COMMIT``
 again; they take effect at the next frame start. ``IRQ_STATUS.frame``
-rises once per completed frame.
+rises once per completed frame, and it can also rise at the first frame
+transfer after an APB reset (see ``IRQ_STATUS``).
 
 Test
 ----

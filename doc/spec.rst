@@ -157,7 +157,8 @@ A row group is four consecutive lines and two adjacent word columns, so
 it touches every bank once. A fill beat is 32 aligned pixels of one line,
 two word columns at the same address, so it touches the two banks of one
 line. The fill arrives strip by strip: a strip is 32 pixels wide and the
-band's 32 lines tall, and lands at ring position s mod 32 for strip s.
+band's 32 lines tall, and lands at ring position s mod 32 for strip s. A
+line holds S = ceil(4W / 32) strips.
 
 A strip table records, for each of the 32 ring positions, the block row
 and strip that it holds, and whether all 32 lines have arrived. The search
@@ -172,7 +173,12 @@ that lies left of the first strip needed by the block being searched
 table checks positions, not a lead count, because a row of 120 strips
 does not fill the ring a whole number of times: strip s of row r+1 lands
 on the position of strip 96+s of row r, so the safe lead is about 26
-strips inside a row but only about 19 across a row end.
+strips inside a row but only about 19 across a row end. When S is
+32k + 1 to 32k + 5 for some k >= 1, strips 0 and 1 of row r+1 land on
+the positions of strips 32k and 32k + 1 of row r, which the row's last
+blocks still need. The fill of row r+1 then starts only near the end of
+row r, and its first block waits for those 64 beats. The dme interface
+document (section Pacing) gives the cycles that this costs.
 
 Reading a predictor's reference rows: the 16 pixels x = xs..xs+15 with
 xs = 4c - 2 + px - R are needed on four lines per cycle. The read window
@@ -214,10 +220,13 @@ slot  window cache                                     note
 ===== ================================================ ===============
 
 The fill slots are spread to every third cycle, and every cycle in which
-no block is being searched is a fill slot too. A block uses four fill
-beats on average, as many as it has fill slots, so the fill gains on the
-search only while the search waits. The dme interface document (section
-Fill pace) states what this asks of the DMA.
+no block is being searched is a fill slot too. A block has four fill
+slots, and when W is a multiple of 8 a block row needs four fill beats a
+block, so the fill gains on the search only while the search waits. When
+W is 4 mod 8 the last strip of a line is half used and a row needs
+4W + 16 beats. The 16 beats beyond the row's slots are then taken only
+in cycles in which no block is searched. The dme interface document
+(section Fill pace) states what this asks of the DMA.
 
 The search names the block to ``dme_rec`` ahead of time and pulses
 ``blk_start`` when it starts it. Slot 0 is the third cycle after
