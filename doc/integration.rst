@@ -21,22 +21,24 @@ Each chip takes one database:
      - described in
    * - 4K 120 Hz converter
      - ``rev1``, revision 1, made on the spare cells of the ECO database
-       in metal and via layers only (runs QF1 and VQ1)
+       in metal and via layers only (run QF3)
      - 891 MHz
      - the sections Hand-off set to Routing blockages and pin layers, and
        section Spare cells and revision 1
    * - 4K 144 Hz converter
-     - ``dme_950``, the speed grade (runs KF1, VK2 and VK4)
+     - ``dme_950``, the speed grade (run KF3)
      - 950.4 MHz
      - section Speed grade dme_950
    * - compact slot of a second, lower-cost converter
      - ``dme_compact``, revision 1 from synthesis in an outline about a
-       fifth smaller
+       fifth smaller (run CF3)
      - 891 MHz
      - section Compact derivative
 
 The other databases are kept only as the start of the ECO chain or for
-reference, and no chip takes them:
+reference. They keep the released RTL, in which a core reset can change
+the status while the APB side may still take it, and the release's
+constraints. No chip takes them, and they are not signed off:
 
 .. list-table::
    :header-rows: 1
@@ -50,7 +52,7 @@ reference, and no chip takes them:
      - the base on the updated kit, the start of the spare stage
    * - ``spare``
      - the ECO database with 840 spare cells, the start of revision 1 and
-       of any later metal-only change on the 823 spares left
+       of any later metal-only change on the 819 spares left
 
 The sections from Hand-off set to Routing blockages and pin layers
 describe the 891 MHz block. Their clock, port and power figures are
@@ -95,8 +97,11 @@ Each database has a set of hand-off views of its own:
 
 The databases other than the base were built with the updated kit (banned
 cells replaced, M1 to M7 capacitance 10% up), whose copy lies under
-``build/kit_update``. ``make signoff`` builds these six databases from a
-clean checkout and writes every set. The sets hold the same files:
+``build/kit_update``. ``make signoff`` builds the six databases from a
+clean checkout and signs off ``dme_950``, ``rev1`` and ``dme_compact``.
+It writes the sets of ``eco``, ``dme_950``, ``rev1`` and
+``dme_compact``, and ``make spare-handoff`` and ``make handoff`` write
+the other two. The sets hold the same files:
 
 .. list-table::
    :header-rows: 1
@@ -221,10 +226,14 @@ extraction, gives mean ``clk`` arrivals of 271.8 ps at SS and 171.9 ps at
 FF, and ``pclk`` arrivals of 148.9 and 92.3 ps (run VE1), 2 to 3 ps later
 than the table.
 
-SRAM clock advance. Every SRAM input needs 50 ps of hold (55 ps with the
-derate on its typical-only view), and the block meets it by clocking each
-SRAM ahead of the registers rather than with delay cells. In run VE1 the
-eleven SRAM clock pins are 103.0 to 131.5 ps ahead of the ``clk``
+SRAM clock advance. Every SRAM input needs 50 ps of hold in its
+typical-only view, and the block meets it by clocking each SRAM ahead of
+the registers rather than with delay cells. The constraints of
+``dme_950``, ``rev1`` and ``dme_compact`` put the SRAMs' 10% derate on
+their setup and hold times as well as on their delays, so an SRAM
+input's hold time reads 55.0 ps at FF in the flow's timer (run QF3).
+Those of the base, the ECO and ``spare`` derate the delays only. In run
+VE1 the eleven SRAM clock pins are 103.0 to 131.5 ps ahead of the ``clk``
 registers' mean at SS and 56.3 to 74.4 ps ahead at FF (the design rule is
 at least 50 ps at FF). The advance lies inside the block and needs
 nothing from the chip, but it is why the earliest clock pin of the block
@@ -499,7 +508,10 @@ document, section Resets).
   and starts its first frame when ``CTRL.enable`` is set. After a pulse
   of the minimum length or longer, a beat offered in the first cycle
   after the reset waits until the core has started a frame. The APB
-  registers keep their values.
+  registers keep their values. In ``dme_950``, ``rev1`` and
+  ``dme_compact`` the status that the core last handed to the APB side
+  also holds through the reset until the core's next request (the dme
+  interface document, section Register transfer).
 - After ``apb_presetn``: ``apb_pready`` and ``apb_irq`` are low during the
   reset. After a pulse of the minimum length or longer, an access started
   in the first cycle after it waits until the internal reset has released
@@ -548,17 +560,18 @@ Speed grade dme_950
 -------------------
 
 ``dme_950`` is the same block at 950.4 MHz (``clk`` period 1.0521 ns)
-for a 4K 144 Hz converter, built from the RTL on the updated kit and
-signed off on its own (run KF1, the record Speed grade dme_950:
-sign-off). It drops into the place of release 1.0. The die, the core,
-every pin shape and its layer, the pin order and the M9 supply straps
-are those of the release, which sign-off's frozen check against the release base shows in run KF1, and
-its LEF abstract equals the ECO's in size, class, pins and routing
-blockages (``make GRADE=dme_950 grade-lef-compare``). The abstract adds
-blockages on the SLVT implant layers, which routing does not see.
-Ports, streams and registers are unchanged, and the neighbours' stall
-allowances at 144 Hz are in the dme interface document (section Pacing
-at 144 Hz).
+for a 4K 144 Hz converter, built from the released RTL with the status
+hold (the dme specification, section Status hold) on the updated kit and
+signed off on its own (run KF3, the record Status hold and the SRAM
+check derate). It drops into the place of release 1.0. The die, the
+core, every pin shape and its layer, the pin order and the M9 supply
+straps are those of the release, which sign-off's frozen check against
+the release base shows in run KF3, and its LEF abstract equals the
+ECO's in size, class, pins and routing blockages (``make GRADE=dme_950
+grade-lef-compare``). The abstract adds blockages on the SLVT implant
+layers, which routing does not see. Ports, streams and registers are
+unchanged, and the neighbours' stall allowances at 144 Hz are in the dme
+interface document (section Pacing at 144 Hz).
 
 ``make GRADE=dme_950 handoff`` writes the same set of views as the
 release into ``build/dme_950/handoff``. Its SDC files carry the grade's
@@ -568,14 +581,14 @@ grade with these views, not with the release's, since every arc and
 budget inside the block belongs to the faster clock.
 
 Clocks. The tables come from ``make GRADE=dme_950 grade-figures`` on the
-routed grade (run KF1), one corner and one mode in each session of the
-timer. ``clk`` reaches the registers at a mean of 264.4 ps at SS (254.0
-to 274.8) and 165.2 ps at FF (154.0 to 172.7), against 268.9 ps and
-169.7 ps in the release's ECO. ``apb_pclk`` arrives at 135.7 ps at SS and
-86.2 ps at FF. The SRAM clocks run 56.7 to 72.2 ps ahead of the registers'
-mean at FF and 103.6 to 129.3 ps at SS.
+routed grade (run KF3), one corner and one mode in each session of the
+timer. ``clk`` reaches the registers at a mean of 291.1 ps at SS (280.3
+to 301.7) and 174.2 ps at FF (166.9 to 183.0), against 268.9 ps and
+169.7 ps in the release's ECO. ``apb_pclk`` arrives at 142.9 ps at SS and
+88.7 ps at FF. The SRAM clocks run 64.2 to 79.5 ps ahead of the registers'
+mean at FF and 114.3 to 144.5 ps at SS.
 
-.. list-table:: Worst slack by interface in the func mode (run KF1, flow timer)
+.. list-table:: Worst slack by interface in the func mode (run KF3, flow timer)
    :header-rows: 1
 
    * - ports
@@ -584,36 +597,37 @@ mean at FF and 103.6 to 129.3 ps at SS.
      - hold at FF, in / out (ps)
    * - west: ``wf_*``, ``cw_*``
      - 450, 450
-     - 74.3 / 293.3
-     - 18.0 / 66.8
+     - 79.2 / 195.9
+     - 18.9 / 94.0
    * - north: ``pr_*``, ``nr_*``
      - 560, 560
-     - 47.4 / 188.1
-     - 26.7 / 39.3
+     - 53.0 / 168.3
+     - 20.8 / 41.3
    * - east: ``dp_*``
      - 730, 730
-     - 32.0 / 88.0
-     - 21.5 / 30.2
+     - 24.3 / 58.8
+     - 22.3 / 28.7
    * - south: ``apb_*``
      - 5,000, 5,000
-     - 4,176.5 / 4,596.2
-     - 32.3 / 57.1
+     - 4,101.2 / 4,500.7
+     - 23.8 / 49.9
    * - south: ``scan_in``, ``scan_out``, ``test_mode``
      - half the period of their clock
-     - 201.6 / 157.3
-     - 22.6 / 47.3
+     - 219.9 / 168.9
+     - 18.2 / 42.9
    * - ``rst_n``, ``apb_presetn``
      - bounded at 1,052.1 ps, no hold check
-     - 538.3 / -
+     - 527.0 / -
      - -
 
 The port budgets keep the release's absolute values, so the block's own
 share of each port path is 70 ps shorter than at 891 MHz. ``dp_ready``
-keeps 32.0 ps at SS. In the shift mode every port keeps over 3.9 ns of
-setup at SS and at least 18.0 ps of hold at FF. Sign-off's own worst
-slack of the whole block, on its own extraction, is +33.5 ps of setup at
-SS (+502.9 ps in the shift mode) and +12.0 ps of hold at FF, +22.0 ps at
-TT and +34.8 ps at SS (run KF1).
+keeps 24.3 ps at SS. In the shift mode every port keeps over 3.9 ns of
+setup at SS and at least 18.2 ps of hold at FF. Sign-off's own worst
+slack of the whole block, on its own extraction, is +24.3 ps of setup at
+SS, from ``dp_ready`` into a ``dp_data`` register (+547.0 ps in the shift
+mode), and +12.3 ps of hold at FF, +23.2 ps at TT and +35.4 ps at SS
+(run KF3).
 
 Power and leakage. Sign-off's power check runs the workload on the final
 netlist at the grade's period, at TT in the func mode:
@@ -623,69 +637,67 @@ netlist at the grade's period, at TT in the func mode:
 
    * - part
      - ECO, 891 MHz (run VE1), mW
-     - dme_950 (run KF1), mW
+     - dme_950 (run KF3), mW
    * - standard cells, internal and switching
      - 24.3
-     - 25.1
+     - 24.4
    * - standard cells, leakage
      - 0.018
-     - 0.054
+     - 0.037
    * - SRAMs as their Liberty views give them
      - 28.8
-     - 30.5
+     - 30.6
    * - SRAMs, the specification's estimate (3.2 mW for each 256 x 128
        and 2.14 mW for the 256 x 64 at the grade's clock)
      - 32.0
      - 34.1
    * - total
      - 85.1
-     - 89.8
+     - 89.2
 
-The standard cells' leakage at TT triples with the SLVT cells, from 18 to
-54 uW, and stays small beside the SRAM views' 1.42 mW of leakage, which
-is the same in both. Sign-off's leakage figure, SRAMs included, is
-1.47 mW for the grade against 1.44 mW for the ECO.
+The standard cells leak 37 uW at TT in the grade and 18 uW in the ECO,
+little beside the SRAM views' 1.42 mW of leakage, which is the same in
+both. Sign-off's leakage figure, SRAMs included, is 1.45 mW
+for the grade against 1.44 mW for the ECO.
 
 Static IR drop. The grade keeps the release's grid, and its own drop is
-1.67% on VDD and 1.64% on VSS at 89.8 mW (run KF1), below the ECO's
-2.09%. The ECO's worst point, 14.6 mV on VSS at a leaf clock buffer in
-the channel between the third and fourth cache-bank columns, reads
-8.4 mV in the grade, whose placement puts no clock buffer there; the
-grade's worst points are 11.7 mV on VDD in that channel and 11.5 mV on
-VSS at a leaf clock buffer in the channel between the first and second
-columns. The chip may therefore spend
-up to 1.33% of the supply in its own grid up to the M9 straps. A chip
-grid built to the release's share of 0.91% carries about 6% more
-current under the grade and drops about 0.96%, which leaves the sum at
-about 2.63%, within the 3%.
+1.63% on VDD and 1.72% on VSS at 89.2 mW (run KF3), below the ECO's
+2.09%. The worst points are 11.4 mV on VDD in the channel between the
+third and fourth cache-bank columns and 12.0 mV on VSS in the strip east
+of the record SRAM ``u_above``. The chip may therefore spend up to 1.28%
+of the supply in its own grid up to the M9 straps. A chip grid built to
+the release's share of 0.91% carries about 5% more current under the
+grade and drops about 0.95%, which leaves the sum at about 2.67%, within
+the 3%.
 
-Vt mix. Of the 53,889 standard cells of the routed grade (taps, fill and
-decap left out), 7.09% are SLVT, 14.04% LVT and 78.87% RVT (the
-project's own check, ``make GRADE=dme_950 grade-check-cells``), against
-the limit of 25% SLVT. None is a cell that the kit update bans.
+Vt mix. Of the 53,482 standard cells of the routed grade (taps, fill and
+decap left out), 4.15% are SLVT, 15.14% LVT and 80.71% RVT (run KF3's
+database, by the project's own check ``make GRADE=dme_950
+grade-check-cells``), against the limit of 25% SLVT. None is a cell that
+the kit update bans.
 
 What differs from release 1.0, as the chip sees it: the period and the
 crossing bound in the SDC, the timing views, the insertion delays above,
-the power and the IR drop. Test is the same: sixteen chains, 15 of 656
-flip-flops on ``clk`` and one of 367 on ``apb_pclk``, shifted at up to
-100 MHz.
+the power, the IR drop and the status hold. Test is the same: sixteen
+chains, 15 of 656 flip-flops on ``clk`` and one of 367 on ``apb_pclk``
+(run KF3), shifted at up to 100 MHz.
 
 Spare cells and revision 1
 --------------------------
 
-Two databases follow the ECO database at 891 MHz, on the updated kit and
-at the locked limits of dme. ``spare`` (run NF1) is the ECO database with
-840 spare cells in its gaps, and ``rev1`` (run QF1) is revision 1, made
-on those spares in metal and via layers only. Revision 1 adds
-``CTRL.depth_invert`` (bit 3) and reads ``ID`` as 0x444D4502; the dme
-interface document, section Revision 1, gives the bit's frame behaviour.
-Software that leaves bit 3 at 0 sees revision 1 behave as the release,
-apart from ``ID``. Both databases keep the ECO's die, core, pins, pin
-order, macros and M8 and M9, which their frozen checks show, so either
-drops into the ECO's place. ``make spare-handoff`` and ``make
-rev1-handoff`` write the same set of views as the release into
-``build/spare/handoff`` and ``build/rev1/handoff``. The speed grade
-``dme_950`` carries neither spares nor revision 1.
+Two databases follow the ECO database at 891 MHz on the updated kit.
+``spare`` (run NF1) is the ECO database with 840 spare cells in its gaps,
+and ``rev1`` (run QF3) is revision 1, made on those spares in metal and
+via layers only. Revision 1 adds ``CTRL.depth_invert`` (bit 3), reads
+``ID`` as 0x444D4502 and has the status hold (the dme specification,
+section Status hold). The dme interface document, section Revision 1,
+gives the bit's frame behaviour. Software that leaves bit 3 at 0 sees
+revision 1 behave as the release, apart from ``ID``. Both databases keep
+the ECO's die, core, pins, pin order, macros and M8 and M9, which their
+frozen checks show, so either drops into the ECO's place. ``make
+spare-handoff`` and ``make rev1-handoff`` write the same set of views as
+the release into ``build/spare/handoff`` and ``build/rev1/handoff``. The
+speed grade ``dme_950`` carries neither spares nor revision 1.
 
 Spare map
 ~~~~~~~~~
@@ -695,12 +707,12 @@ with fill-ins where the grid would leave a point more than 20 um from a
 cluster, three clusters by the register unit's ``pclk`` registers and
 four by the depth packing. No point of the standard-cell area is more
 than 19.8 um from a cluster's centre (run N1). The picture
-``runs/img/spare_clusters.png`` shows them, with the spares that revision
-1 uses in yellow. ``build/spare/reports/spare_cells.txt`` lists every
-spare with its place, and for each flip-flop its clock leaf and the
+``runs/img/spare_clusters.png`` shows them, with the 21 spares that
+revision 1 uses in yellow. ``build/spare/reports/spare_cells.txt`` lists
+every spare with its place, and for each flip-flop its clock leaf and the
 chain flip-flop it stands in front of.
 
-.. list-table:: Spare cells by cell (runs N1 and Q1)
+.. list-table:: Spare cells by cell (runs N1 and Q2)
    :header-rows: 1
 
    * - cell
@@ -711,10 +723,14 @@ chain flip-flop it stands in front of.
      - 120
      - 3 (two ``pclk``, one ``clk``)
      - 117
-   * - NAND2x1, OAI22x1, AOI22x1, BUFx2, BUFx4
+   * - OAI22x1, AOI22x1, BUFx2
      - 60 each
      - 0
      - 60 each
+   * - NAND2x1, BUFx4
+     - 60 each
+     - 1 each
+     - 59 each
    * - NOR2x1
      - 60
      - 2
@@ -725,20 +741,54 @@ chain flip-flop it stands in front of.
      - 57
    * - INVx1
      - 60
-     - 1
-     - 59
+     - 3
+     - 57
    * - XOR2x1, XNOR2x1
      - 60 each
      - 4 each
      - 56 each
    * - TIEHIx1, TIELOx1
      - 60 each
-     - ties, one of which now also drives ``ID`` bit 0
+     - ties, with cluster 53's tie-high also on ``ID`` bit 0 and on the
+       reset term of ``status_initial``
      - 60 each
    * - all
      - 840 (53 clusters RVT, 7 LVT)
-     - 17
-     - 823
+     - 21, in eight clusters
+     - 819
+
+Revision 1 changes 66 nets (run Q2), 57 for the depth inversion and 9
+for the status hold. The status hold takes four of the spares:
+
+.. list-table:: Spares of the status hold (run Q2)
+   :header-rows: 1
+
+   * - spare
+     - cell
+     - output net
+     - job
+   * - ``spare_53_nand``
+     - NAND2x1
+     - ``rev1_status_load_n``
+     - the inverse of start & !reset, from ``_042770_`` (start) and
+       ``net4836`` (the inverted core reset)
+   * - ``spare_53_inv``
+     - INVx1
+     - ``rev1_status_load``
+     - the new load enable, start & !reset
+   * - ``spare_53_buf4``
+     - BUFx4
+     - ``rev1_status_load_buf``
+     - the new load enable for the status registers, whose 17 pins on
+       the old enable ``_042771_`` (start | reset) and two of
+       ``status_initial``'s on ``_042770_`` move to it
+   * - ``spare_54_inv``
+     - INVx1
+     - ``rev1_collect_keep``
+     - the old enable's inverse for the five ``error_collect`` gates
+
+The old enable's inverter ``_075060_`` takes ``rev1_status_load``, and
+pin C of ``status_initial``'s AND ``_080138_`` goes to ``spare_53_high``.
 
 A later change follows the procedure of the specification (section
 Revision 1). Take spares from ``spare_cells.txt`` near the cones to
@@ -783,7 +833,9 @@ Timing, power and IR beside the release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off's figures of the three databases, each on its own extraction
-with the updated rules (runs VE1, NF1 and QF1):
+with the updated rules (runs VE1, NF1 and QF3). The ECO and ``spare``
+were signed off with the release's constraints, and ``rev1`` with the
+SRAM check derate:
 
 .. list-table::
    :header-rows: 1
@@ -791,15 +843,15 @@ with the updated rules (runs VE1, NF1 and QF1):
    * - figure
      - ECO (VE1)
      - ``spare`` (NF1)
-     - ``rev1`` (QF1)
+     - ``rev1`` (QF3)
    * - setup WNS, func, SS
      - +46.8 ps
      - +45.6 ps
-     - +45.2 ps
+     - +44.7 ps
    * - hold WNS at SS, TT, FF, func and shift
      - +38.6, +24.7, +12.9 ps
      - +22.9, +15.9, +9.8 ps
-     - +22.9, +15.9, +10.1 ps
+     - +23.1, +16.1, +10.2 ps
    * - ``clk`` mean arrival at SS, TT, FF
      - 271.8, 207.2, 171.9 ps
      - 272.0, 207.4, 172.1 ps
@@ -819,15 +871,16 @@ with the updated rules (runs VE1, NF1 and QF1):
    * - DRC beyond the stock markers
      - 0 (45,890 markers)
      - 0 (46,159 markers)
-     - 0 (46,161 markers)
+     - 0 (46,159 markers)
 
 In the shift mode setup keeps +607.9 ps at SS in ``spare`` and
-+604.6 ps in ``rev1``. Against the ECO database the spare stage added 882
++603.3 ps in ``rev1``. Against the ECO database the spare stage added 882
 cells (840 spares and 42 hold buffers) and rerouted 593 nets, and it
 moved, removed and resized none (run NF1). Revision 1 added, removed,
-moved and resized no cell of ``spare`` and rerouted the patch's 57 nets
-(run QF1). Sign-off gives the ``clk`` latency at SS and the skew as
-272.04 and 27.248 ps in ``spare`` and 272.08 and 27.246 ps in ``rev1``.
+moved and resized no cell of ``spare`` and rerouted the patch's 66 nets
+(run QF3). Sign-off gives the ``clk`` latency at SS and the skew as
+272.04 and 27.248 ps in ``spare`` (run NF1) and 272.08 and 27.246 ps in
+``rev1`` (run QF3).
 They differ through the coupling of the new wires, although no clock
 wire moved.
 
@@ -848,36 +901,38 @@ spare-figures``, ``make rev1-figures``), gives:
      - ``rev1``
    * - west: ``wf_*``, ``cw_*``
      - 45.7 / 252.7
-     - 47.9 / 255.0
+     - 45.8 / 252.9
      - 21.5 / 95.0
-     - 21.6 / 95.1
+     - 20.9 / 94.4
    * - north: ``pr_*``, ``nr_*``
      - 42.6 / 169.1
-     - 44.8 / 164.9
+     - 42.5 / 160.7
      - 28.7 / 45.6
-     - 28.8 / 45.7
+     - 28.1 / 42.6
    * - east: ``dp_*``
      - 57.8 / 131.4
-     - 60.4 / 128.4
+     - 58.2 / 131.3
      - 32.9 / 35.5
-     - 32.8 / 35.7
+     - 32.2 / 32.6
    * - south: ``apb_*``
      - 4,184.1 / 4,587.3
-     - 4,141.4 / 4,586.3
+     - 4,139.8 / 4,593.2
      - 25.7 / 62.4
      - 25.7 / 62.3
 
-The setup columns at SS differ by up to 4 ps between the two, although
-no port path changed wires outside the patch. Each session takes the
-register nearest the mean ``clk`` arrival as the port budgets' reference
-pin, and the 0.04 ps shift of the mean picked another register, whose
-derated arrival differs by a few ps. The hold columns at FF, where the
-reference did not move, agree within 0.2 ps.
+The ``spare`` columns come from run NF1 and the ``rev1`` columns from
+run QF3's database with the SRAM check derate. Each session takes the
+register nearest the mean arrival of the port's clock as the port
+budgets' reference pin, so a column moves with the register that its
+session picks as well as with the wires. Beside ``spare``, ``rev1``
+keeps 44.3 ps less setup on the ``apb_*`` inputs and 8.4 ps less on the
+north outputs, and up to 3.0 ps less hold on the north and east outputs.
+Every other figure lies within 6 ps of ``spare``'s.
 
 Compact derivative
 ------------------
 
-``dme_compact`` (run CF2) is revision 1 for the compact slot of a second,
+``dme_compact`` (run CF3) is revision 1 for the compact slot of a second,
 lower-cost converter, built from synthesis on the updated kit in a die of
 155.790 x 218.160 um (33,987 um2, 22.8% below the release's) with a core
 of 151.470 x 213.840 um at the same 2.16 um margin. It has revision 1's
@@ -894,7 +949,7 @@ Pins
 
 The 699 signal pins stand on the release's edges and layers in the
 release's order along each edge, which sign-off's frozen check holds
-against ``rev1`` (run CF2). Each pin's place along its edge is the
+against ``rev1`` (run CF3). Each pin's place along its edge is the
 release's scaled to the new edge by 0.8785 (north and south) or 0.8783
 (west and east), in whole steps of 0.192 um, so that it keeps its track.
 Where the release stacks an M5 and an M7 pin (or M4 and M6) a few nm
@@ -970,70 +1025,70 @@ half the release's pitch.
 Timing, power and IR beside revision 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Sign-off's figures (runs QF1 and CF2):
+Sign-off's figures (runs QF3 and CF3), both with the SRAM check derate:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - ``rev1`` (QF1)
-     - ``dme_compact`` (CF2)
+     - ``rev1`` (QF3)
+     - ``dme_compact`` (CF3)
    * - setup WNS at SS, func and shift
-     - +45.2 and +604.6 ps
-     - +38.1 and +412.4 ps
+     - +44.7 and +603.3 ps
+     - +18.8 and +475.0 ps
    * - hold WNS at SS, TT, FF, func and shift
-     - +22.9, +15.9, +10.1 ps
-     - +25.6, +18.2, +11.7 ps
+     - +23.1, +16.1, +10.2 ps
+     - +33.9, +21.8, +11.9 ps
    * - ``clk`` latency at SS and skew
      - 272.08 and 27.246 ps
-     - 271.57 and 23.740 ps
-   * - SRAM clock ahead of the registers at FF
-     - 56 to 74 ps (ECO database)
-     - 60.7 to 79.1 ps (flow timer)
+     - 255.49 and 21.491 ps
+   * - SRAM clock ahead of the registers at FF (flow timer)
+     - 56.5 to 74.6 ps
+     - 51.8 to 74.8 ps
    * - power at TT on the workload (estimate), leakage
      - 85.28 mW
-     - 83.85 mW, 1.43 mW of leakage
+     - 83.98 mW, 1.43 mW of leakage
    * - cells synthesized, placed, cell area
-     - 42,445, 67,201, 9,336.8 um2
-     - 44,895, 54,298, 8,674.9 um2
+     - 42,480, 67,201, 9,336.8 um2
+     - 45,000, 54,535, 8,675.0 um2
    * - utilization at the floorplan and placed
      - 52.96%, 57.5%
-     - 70.08% with the planned spares (run C7), 71.11% placed, 72.85% routed
+     - 70.09% with the planned spares, 71.13% placed, 72.85% routed
    * - Vt shares
      - LVT and RVT, no SLVT
-     - LVT 16.79%, RVT 83.21%, no SLVT
+     - LVT 16.65%, RVT 83.35%, no SLVT
    * - wire length
-     - 514,536 um
-     - 467,587 um
+     - 514,574 um
+     - 472,404 um
    * - DRC beyond the stock markers
-     - 0 (46,161 markers)
-     - 0 (48,784 markers)
+     - 0 (46,159 markers)
+     - 0 (48,647 markers)
 
 The loop stages and the port classes keep positive slack at every
 stage of the flow. The flow's timer on the routed compact, one corner a
 session (``make GRADE=dme_compact grade-figures``), gives by interface:
 
-.. list-table:: Worst slack by interface in the func mode (ps), flow timer, run CF2
+.. list-table:: Worst slack by interface in the func mode (ps), flow timer, run CF3
    :header-rows: 1
 
    * - ports
      - setup at SS, in / out
      - hold at FF, in / out
    * - west: ``wf_*``, ``cw_*``
-     - 30.9 / 350.2
-     - 18.7 / 64.5
+     - 96.1 / 305.8
+     - 18.6 / 75.9
    * - north: ``pr_*``, ``nr_*``
-     - 43.1 / 266.7
-     - 27.6 / 37.9
+     - 24.5 / 277.9
+     - 21.6 / 46.5
    * - east: ``dp_*``
-     - 54.3 / 141.5
-     - 33.9 / 36.4
+     - 19.8 / 138.7
+     - 37.3 / 31.8
    * - south: ``apb_*``
-     - 4,168.9 / 4,652.8
-     - 28.2 / 52.1
+     - 4,197.2 / 4,623.2
+     - 25.3 / 49.9
    * - south: ``scan_*``, ``test_mode``
-     - 221.7 / 138.7
-     - 16.0 / 51.5
+     - 245.0 / 220.6
+     - 15.8 / 48.1
 
 Static IR drop. Sign-off computes the block's drop with ideal supplies on
 the M9 straps at the power of the workload at TT, SRAM estimates
@@ -1042,7 +1097,7 @@ chip that gave the release's block 0.91% of the 3% limit for its own
 grid can give the compact at least as much. ``make signoff-compact``
 writes the comparison (``compact-ir-share``):
 
-.. list-table:: Static IR drop at TT (run CF2)
+.. list-table:: Static IR drop at TT (run CF3)
    :header-rows: 1
 
    * - rail
@@ -1050,13 +1105,13 @@ writes the comparison (``compact-ir-share``):
      - aim
      - left to the chip's grid of the 3% limit
    * - ``VDD``
-     - 1.06% (7.43 mV)
+     - 1.14% (7.98 mV)
      - 2.09%
-     - 1.94%
+     - 1.86%
    * - ``VSS``
-     - 1.27% (8.86 mV)
+     - 1.23% (8.62 mV)
      - 2.09%
-     - 1.73%
+     - 1.77%
 
 The compact's drop is below the release's, because its M7 and M8 straps
 stand at half the pitch, so a chip can give it the release's share or
@@ -1073,7 +1128,7 @@ each gate type (NAND2x1, NOR2x1, INVx1, XOR2x1, XNOR2x1, AOI22x1,
 OAI22x1, AO22x1, BUFx2, BUFx4, TIEHIx1 and TIELOx1), 44 RVT and 7 LVT,
 and 102 SDFHx1 flip-flops, 88 RVT and 14 LVT. No point of
 the standard-cell area is more than 20.1 um from a cluster's centre, and
-no cell more than 2.8 um from its own cluster's centre (run CF2). The
+no cell more than 2.9 um from its own cluster's centre (run CF3). The
 grid clusters are RVT and the local ones LVT. Every spare is dont_touch,
 its inputs are tied and its outputs open, and the 102 flip-flops hang on
 leaves of their own clock and sit in its scan chains.
@@ -1084,19 +1139,26 @@ over the layout. No spare is used yet.
 Test
 ~~~~
 
-The compact has the release's sixteen chains: 15 chains of 662 or 663 flip-flops on ``clk`` and one of 375 on ``pclk``, with the 102 spare flip-flops among them. The scan
-shift simulation passes through all of them on the routed netlist, and
-the four-state reset runs pass on revision 1's RTL (``make
-signoff-compact``).
+The compact has the release's sixteen chains: 15 chains of 662 or 663
+flip-flops on ``clk`` and one of 375 on ``pclk`` (run CF3), with the 102
+spare flip-flops among them. The scan shift simulation passes through
+all of them on the routed netlist, and the four-state reset runs pass on
+revision 1's RTL (``make signoff-compact``).
 
 Limitations
 -----------
 
 - **SRAM views.** The eleven SRAMs are the kit's fakeram macros. Their
-  timing views are typical only, so every path through them carries a
-  10% derate in place of 5% and is an estimate; their power is the
-  specification's estimate added to what their views give (see Power).
-  The GDS holds them as empty cells.
+  timing views are typical only, so their delays and their setup and
+  hold times carry a 10% derate in place of 5% (the delays only in the
+  base, the ECO and ``spare``), and every path through them is an
+  estimate. Their power is the specification's estimate added
+  to what their views give (see Power). The GDS holds them as empty
+  cells.
+- **Base, ECO and spare.** These three databases keep the released RTL,
+  in which a core reset can change the status while the APB side may
+  still take it, and the release's constraints, which derate the SRAMs'
+  delays but not their setup and hold times. They are not signed off.
 - **DRC.** ASAP7 has no sign-off deck; sign-off runs the flow's KLayout
   deck on 90 of the die's 450 windows of 10 um and allows no marker
   except in the 13 rules that the kit's stock blocks also break. In the
@@ -1108,8 +1170,8 @@ Limitations
   5,264; M1.S.2 4,868; LIG.S.4-5 4,637; V2.M3.AUX.2 4,314; V6.M7.AUX.2
   3,838; M4.S.5 1,853; M5.S.5 448; V0.S.1 104; LIG.LISD.S.7 60; M4.S.3
   36; M4.S.4 18; 45,890 in all. The other databases have markers in
-  the same 13 rules only, 43,061 in ``dme_950`` (run KF1), 46,159 in
-  ``spare`` (run NF1) and 46,161 in ``rev1`` (run QF1). Every count is of
+  the same 13 rules only, 43,004 in ``dme_950`` (run KF3), 46,159 in
+  ``spare`` (run NF1) and 46,159 in ``rev1`` (run QF3). Every count is of
   the sampled windows only.
 - **LVS** traces the GDS's metal and vias to every cell pin; no device is
   extracted, since ASAP7 has no LVS deck, and the SRAMs are black boxes.
@@ -1120,7 +1182,8 @@ Limitations
   133 of 32,232 in the base (run V1) and 132 of 32,320 in ``spare`` (run
   NF1). For ``rev1`` the equiv check proved the patched netlist against
   revision 1 synthesized, and the rtl check compared it with the
-  revision 1 RTL (run QF1), whose record gives no count of such points.
+  revision 1 RTL, resting 131 of 32,326 compare points on random cycles
+  (run QF3).
   The equivalence checker gave no answer on the patched netlist (Tools of
   the dme flow, section Revision 1).
 - **Two mutants survive** sign-off's mutation check, and formal proofs
@@ -1133,8 +1196,8 @@ Limitations
 - **Banned cells.** Sign-off computes no count of the cells that the kit
   update bans. The project's own check (``make eco-check-cells``) finds
   none in the ECO database, and its self-test finds 10,068 in the base.
-  The project's cell check finds none in ``dme_950`` (run KF1) or in
-  ``rev1`` (run Q1) either.
+  The project's cell check finds none in ``dme_950`` (run KF3) or in
+  ``rev1`` (run QF3) either.
 - **Power** leaves glitches out, since the workload's activity comes from
   a run without cell delays.
 - **Views.** The sign-off command times the routed block itself and

@@ -496,7 +496,9 @@ must take no beat, before the first reset of each domain has been
 released.
 
 Core reset (``rst_n`` low)
-  Every core register returns to its reset value. The frame in progress
+  Every core register returns to its reset value, except the status of
+  the last register transfer, which the APB side may still be taking
+  (section `Register transfer`_). The frame in progress
   is abandoned: every input ready and every output valid is low from the
   internal reset on, and beats held in the skid buffers are lost. The
   sources may go on with the abandoned frame or start the next one, since
@@ -665,7 +667,9 @@ once the answer is low, so the APB side always sees the request fall
 and an answer to an earlier request never completes the new one. An APB
 reset leaves the answer as it is, and the answer drops only after the
 request, as in any transfer. The values that an answer carries do not
-change while it is high, even under an APB reset. A frame never runs
+change while it is high, even under an APB reset, and the status that a
+request carries keeps its value until the next request, even under a
+core reset. A frame never runs
 with a mix of old and new values, nor with values written after the last
 ``COMMIT``.
 

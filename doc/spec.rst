@@ -425,7 +425,10 @@ synchronizers for single bits (the request, the answer and the core's
 reset state), and data that the handshake holds stable (the register
 values and the status), which is taken only while the synchronized
 request or answer says that it is stable. Each crossing path is bounded
-by set_max_delay of one ``clk`` period.
+by set_max_delay of one ``clk`` period. The status registers have no
+reset: the core loads them as it raises its request, and they keep that
+value through a core reset until the next request (section `Status
+hold`_).
 
 Functional flip-flops use synchronous resets from the synchronized reset
 of their own domain, because no ASAP7 scan flip-flop has an asynchronous
@@ -440,7 +443,9 @@ the current-window buffers, the pan histogram bins, the record packing
 registers, the register file and its committed set.
 
 Every SRAM input needs 50 ps of hold at every corner (55 ps with the 10%
-derate on its typical-only view), about 1,450 inputs in all. We meet this
+derate on its typical-only view, which the constraints put on the SRAMs'
+setup and hold times as well as on their delays), about 1,450 inputs in
+all. We meet this
 with clock arrival rather than delay cells: each macro's clock pin hangs
 on the register tree at least 50 ps ahead of the flip-flops' mean at FF
 (about 85 ps at SS, since the advance is made of buffer delay). The
@@ -560,8 +565,9 @@ Speed grade dme_950
 
 ``dme_950`` is the released block clocked at 950.4 MHz for a 4K 144 Hz
 converter. It is a drop-in replacement for release 1.0, with the same
-RTL (frozen at c9513ee, N_OFFSETS 9), the same abstract, ports, streams
-and registers, and the same testbench. It is implemented from the RTL on
+RTL (frozen at c9513ee, N_OFFSETS 9) and the status hold (section
+`Status hold`_), the same abstract, ports, streams and registers, and
+the same testbench. It is implemented from the RTL on
 the updated kit and signed off with the configuration
 ``signoff/dme_950.toml`` against the grade's locked limits.
 
@@ -828,8 +834,8 @@ Power and IR drop of the grade
 
 Dynamic power rises with the clock by about 7%, and SLVT adds leakage,
 so we expected the grade to draw about 89 mW on the workload at TT,
-against 85.1 mW for the ECO in run VE1. Sign-off gives 89.8 mW (run
-KF1). The SRAM estimates scale with the
+against 85.1 mW for the ECO in run VE1. Sign-off gives 89.2 mW (run
+KF3). The SRAM estimates scale with the
 clock to 3.2 mW for a 256 x 128 and 2.14 mW for the 256 x 64.
 
 Release 1.0 told the chip that 0.91% of the 3% IR budget is left for its
@@ -837,8 +843,8 @@ grid (the ECO, run VE1). A chip grid built to that share carries about
 6% more current under the grade and drops about 0.96%, so the grade's
 own drop should stay at or below about 2.0% to keep the sum within 3%.
 We planned to strengthen the grid below M9 to reach it, with the M9
-straps unchanged. With the release's grid the grade's own drop is 1.67%
-on VDD and 1.64% on VSS (run KF1), so the grid stays as released, and
+straps unchanged. With the release's grid the grade's own drop is 1.63%
+on VDD and 1.72% on VSS (run KF3), so the grid stays as released, and
 the grade's integration notes give the chip's share.
 
 Differences from release 1.0
@@ -909,7 +915,8 @@ The change in the RTL
 
 The RTL of revision 1 is the released RTL with the patch
 ``eco/rev1/rtl.patch``, which make applies to copies under build/rev1
-along with the model, testbench and case patches. ``depth_invert`` has a
+along with the model, testbench and case patches, and then the patches
+of the status hold (section `Status hold`_). ``depth_invert`` has a
 written copy (on the gated ``pclk`` of ``CTRL`` writes), a committed copy
 (on the gated ``pclk`` of ``COMMIT``) and a core copy on ``clk``, which
 ``dme_regs`` takes with the other core values when a transfer carries
@@ -1008,11 +1015,57 @@ change can follow the same steps.
    the revision's testbench on the patched netlist, and the chain check
    and scan shift simulation run on the database.
 
-Revision 1 uses 3 flip-flops and 14 gates from seven clusters. The written
-copy's flip-flop moves its clock pin to the gated ``pclk`` of ``CTRL``
-writes and takes the written data bit 3 that the other registers' bit 3
-already use, and the committed copy moves to a leaf of the gated
-``pclk`` of ``COMMIT``. The integration notes list the spares and nets.
+Revision 1 uses 3 flip-flops and 18 gates from eight clusters, four of
+the gates for the status hold. The written copy's flip-flop moves its
+clock pin to the gated ``pclk`` of ``CTRL`` writes and takes the written
+data bit 3 that the other registers' bit 3 already use, and the
+committed copy moves to a leaf of the gated ``pclk`` of ``COMMIT``. The
+integration notes list the spares and nets.
+
+Status hold
+-----------
+
+The APB side takes the core's status (frame count, measured pan, error
+bits, enable and the initial flag) at a ``pclk`` edge at which its
+synchronized request is high and its own answer low. A core reset drops
+the request at once, but the synchronizer shows the drop only two
+``pclk`` edges later, so the status must not change at a core reset. A
+status that changed near the capture edge could be taken with some bits
+old and some new, or go metastable, and a frame count that went back
+would set ``IRQ_STATUS.frame`` although no frame completed.
+
+In the RTL of ``dme_950``, revision 1 and ``dme_compact`` the status
+registers therefore have no reset. The core loads them as it raises a
+request, and they hold until it raises the next. The change is the patch
+``eco/status/rtl.patch``, which make applies to copies of the released
+RTL, under build/status for the grade and after the revision 1 patches
+for revision 1 and the compact.
+
+The patch ``eco/status/check.patch`` adds an assertion beside the
+crossing. At every ``pclk`` edge at which the APB side may take the
+status, the status must equal its value at the ``pclk`` edge before.
+``make status-check`` runs the testbench's resets run in four states on
+the grade's RTL, whose idle core resets step one ``clk`` period at a
+time through the transfers. ``make status-check-selftest`` runs it on
+the released RTL with the assertion alone, which must trip it.
+
+Revision 1 takes the change in metal on four more spares. In the spare
+database the status registers load on an enable of start or reset
+(``_042771_``), which ``error_collect`` and the core's state also use. A
+NAND2, an inverter and a BUFx4 of cluster 53 make an enable of start and
+not reset. The old enable's inverter takes the new enable, so its output
+and that output's copy become the new enable's inverse and the new
+enable, and every other status pin on the old enable moves to the new
+one. An inverter of cluster 54 keeps the five ``error_collect`` gates on
+the old enable, and the reset term of ``status_initial``, whose reset
+value was 1, goes to the cluster's tie-high.
+
+The base, eco and spare databases keep the released RTL and the
+constraints with which they were laid out. Those derated the SRAMs'
+delays but not their setup and hold times, and the constraints skip the
+check derate for these three stages when ``SRAM_CHECK_DERATE`` is 0, so
+that they rebuild as released. They are built on the way to revision 1
+and are no longer signed off.
 
 Compact derivative dme_compact
 ------------------------------
@@ -1050,7 +1103,7 @@ wide gives a die of 34,010 um2, just over the limit of 34,000 um2, so the
 floorplan takes the widest core one site narrower whose die stays within
 it: a core of 151.470 x 213.840 um and a die of 155.790 x 218.160 um
 (33,987 um2, 1.4003 as tall as wide, 22.8% below the release). The
-utilization at the floorplan is 70.08%.
+utilization at the floorplan is 70.09% (run CF3).
 
 Floorplan
 ~~~~~~~~~
@@ -1140,7 +1193,7 @@ release's pitch. M8 carries no signal, and the M7 straps take 7% of the
 M7 tracks (813,086 of 870,220 in the global route's count), where M7 is
 13% used. The M5 and M6 straps keep their pitch, so the layers that the
 realigned rows and the current-window rows cross on keep all their
-tracks. Sign-off then measured 1.06% on VDD and 1.27% on VSS (run CF2),
+tracks. Sign-off then measured 1.14% on VDD and 1.23% on VSS (run CF3),
 against the 1.37% and 1.36% that the scaled estimate gave.
 
 Spare cells
@@ -1175,6 +1228,6 @@ crossing of the realigned rows at placement are in the compact's record.
 
 The plan made LVT the main threshold, with RVT where slack allows and
 SLVT only for a path class that needs it. Synthesis and repair, given LVT
-and RVT, put LVT on 16.8% of the routed cells and RVT on the rest, and
-timing closed without SLVT (run CF2), which keeps the leakage at the
+and RVT, put LVT on 16.65% of the routed cells and RVT on the rest, and
+timing closed without SLVT (run CF3), which keeps the leakage at the
 release's 1.4 mW.
