@@ -440,7 +440,7 @@ ci-parts: function-check ci-rev1 ci-grade mutant-proofs mutant-proofs-rev1 mutan
 SIGNOFF_THREADS := 10
 RELEASE :=
 SIGNOFF_FLAGS = -j $(SIGNOFF_THREADS) $(if $(RELEASE),--release,--record)
-signoff: status-check status-check-selftest
+signoff: status-check status-check-selftest $(BUILD)/6_final.gds
 	$(MAKE) signoff-grade
 	$(MAKE) signoff-rev1
 	$(MAKE) signoff-compact
