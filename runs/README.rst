@@ -646,6 +646,116 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,675 (72.8%)
      - `release`_
+   * - SH1
+     - 50b247e
+     - status check on the released RTL with the assertion alone: fails as it should (37 assertion errors)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `status_hold`_
+   * - SH2
+     - 50b247e
+     - status check on the grade's RTL (resets and narrow, four states): pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `status_hold`_
+   * - Q2
+     - 32c1cd6
+     - revision 1 with the status hold on 21 spares, metal only: 66 nets rerouted, GDS
+     - +38.4 (extracted, flow timer)
+     - 0
+     - +10.0 (FF)
+     - 
+     - 0
+     - 9,337 (57.5%)
+     - `status_hold`_
+   * - QF2
+     - 32c1cd6, goal at 57 nets
+     - whole sign-off of ``dme-rev1``: FAIL on the goal nets_rerouted (66), every other check passed
+     - +44.7 (extracted, updated rules)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `status_hold`_
+   * - QF3
+     - 32c1cd6
+     - whole sign-off of ``dme-rev1``: PASS, recorded
+     - +44.7 (extracted, updated rules)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `status_hold`_
+   * - K5
+     - 32c1cd6
+     - grade with the status hold from synthesis: routed, fill, GDS (figures not kept)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `status_hold`_
+   * - KF2
+     - 32c1cd6
+     - whole sign-off of ``dme_950``: FAIL on electrical (scan_en slew, 0.342 ns), every other check passed
+     - +33.2 (extracted, updated rules)
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 0
+     - 8,534 (55.6%)
+     - `status_hold`_
+   * - K6
+     - 6ddf0a8
+     - grade with a BUFx12f at the top of the scan_en tree: routed, fill, GDS
+     - +22.9 (extracted, flow timer)
+     - 0
+     - +12.7 (FF)
+     - 0
+     - 0
+     - 8,536 (55.6%)
+     - `status_hold`_
+   * - KF3
+     - 6ddf0a8
+     - whole sign-off of ``dme_950``: PASS, recorded
+     - +24.3 (extracted, updated rules)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,536 (55.6%), SLVT 4.15%
+     - `status_hold`_
+   * - C8
+     - 32c1cd6
+     - compact with the status hold from synthesis: routed, fill, GDS
+     - +20.2 (extracted, flow timer)
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 8,675 (72.8%)
+     - `status_hold`_
+   * - CF3
+     - 32c1cd6
+     - whole sign-off of ``dme_compact``: PASS, recorded
+     - +18.8 (extracted, updated rules)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 8,675 (72.8%)
+     - `status_hold`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.
@@ -662,3 +772,4 @@ recorded in `formal`_; they are not runs of the flow.
 .. _spare: spare.rst
 .. _rev1: rev1.rst
 .. _compact: compact.rst
+.. _status_hold: status_hold.rst
