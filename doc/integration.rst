@@ -21,17 +21,17 @@ Each chip takes one database:
      - described in
    * - 4K 120 Hz converter
      - ``rev1``, revision 1, made on the spare cells of the ECO database
-       in metal and via layers only (run QF3)
+       in metal and via layers only (runs QF3 and VQ3)
      - 891 MHz
      - the sections Hand-off set to Routing blockages and pin layers, and
        section Spare cells and revision 1
    * - 4K 144 Hz converter
-     - ``dme_950``, the speed grade (run KF3)
+     - ``dme_950``, the speed grade (runs KF3 and VK6)
      - 950.4 MHz
      - section Speed grade dme_950
    * - compact slot of a second, lower-cost converter
      - ``dme_compact``, revision 1 from synthesis in an outline about a
-       fifth smaller (run CF3)
+       fifth smaller (runs CF3 and VC2)
      - 891 MHz
      - section Compact derivative
 

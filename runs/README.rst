@@ -756,6 +756,36 @@ reached. Each run's record, where it has one, is linked in the last column.
      - 0
      - 8,675 (72.8%)
      - `status_hold`_
+   * - VK6
+     - 9f92898, fresh clone
+     - release sign-off of ``dme_950``: PASS, record 16 of 16
+     - +24.3 (extracted, updated rules)
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 8,536 (55.6%)
+     - `release`_
+   * - VQ3
+     - 9f92898, fresh clone
+     - release sign-off of ``dme-rev1``: PASS, record 17 of 17
+     - +44.7 (extracted, updated rules)
+     - 0
+     - +10.2 (FF)
+     - 0
+     - 0
+     - 9,337 (57.5%)
+     - `release`_
+   * - VC2
+     - 9f92898, fresh clone
+     - release sign-off of ``dme_compact``: PASS, record 17 of 17; release 1.4 made (55 min)
+     - +18.8 (extracted, updated rules)
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0
+     - 8,675 (72.8%)
+     - `release`_
 
 The formal proofs of the two surviving mutants (runs M1 to M11) are
 recorded in `formal`_; they are not runs of the flow.

@@ -858,3 +858,62 @@ Not checked here: the hand-off views of the ECO, the grade and the spare
 database were not compared, since the working build held none of them
 at the time. The open items of release 1.2 hold for release 1.3 and for
 the compact (the README lists them).
+
+Release 1.4
+-----------
+
+Release 1.4 is commit 9f92898. It mends two faults in every database
+that a chip takes (the record Status hold and the SRAM check derate).
+The status that the core hands to the APB side keeps its value through a
+core reset, and the SRAMs' 10% derate reaches their setup and hold
+checks. ``dme_950`` and ``dme_compact`` are new layouts from synthesis,
+and revision 1 takes the status hold in metal on four more spares. The
+base, eco and spare databases keep the released RTL and are built on the
+way to revision 1, but they are no longer signed off.
+
+Sign-off of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was signed off from a fresh clone of commit 9f92898 into an
+empty folder beside the working one, with no ``build`` folder and an
+empty ``HOME``, by ``make signoff RELEASE=1``. The command ran the status
+check and its self-test and built the six databases to GDS. It then
+wrote the hand-off views of the ECO, the grade, revision 1 and the
+compact, ran the project's own checks of the three signed-off
+databases, and ran ``signoff run ... -j 10 --release`` on each of them:
+runs VK6 (grade), VQ3 (revision 1) and VC2 (compact).
+
+======= ========================================================================
+run     verdict
+======= ========================================================================
+VK6     ``SIGNOFF PASS dme_950: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 16 of 16
+VQ3     ``SIGNOFF PASS dme-rev1: 30 passed; not applicable: antenna, rebuilt,
+        levels, faults``; ``record`` 17 of 17
+VC2     ``SIGNOFF PASS dme_compact: 30 passed; not applicable: antenna,
+        rebuilt, levels, faults``; ``record`` 17 of 17
+======= ========================================================================
+
+The command ended with exit 0 after 55 minutes (3,294 s) on the 15-core
+machine, with 8 threads for the layout and 10 for each sign-off run.
+Each sign-off run took 13 to 14 minutes, with the mutation check the
+last to end. The status self-test saw the assertion trip on the released
+RTL. After the compact's sign-off the run held each rail's drop to the
+aim of 2.09% (VDD 1.139%, VSS 1.232%, leaving the chip 1.861% and
+1.768%), and it saw that check fail on a report with VSS at 2.5%.
+
+Every recorded figure in the three ``report.json`` files equals its row
+in ``runs/signoff.csv`` to the row's six significant digits, read after
+the run, so the figures of runs KF3, QF3 and CF3 hold for release 1.4.
+The clone's routed DEF, netlist and SPEF of the grade, revision 1 and
+the compact equal those of the working build from which those record
+runs were made, byte for byte. So do the DEFs of the base, eco and spare
+databases, and the hand-off views of the ECO, the grade, revision 1 and
+the compact (netlist, SPEF, LEF, both SDC files and the four Liberty
+views). The GDS files of all six equal the working build's once the
+dates in their library and structure headers are blanked. The base,
+eco and spare DEFs also equal a build of release 1.3's last commit
+(20edcfa) on the same machine.
+
+Not checked here: the base, eco and spare databases had no sign-off run.
+The open items of release 1.3 still hold (the README lists them).
