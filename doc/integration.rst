@@ -493,9 +493,10 @@ Both act through synchronous resets, so **each clock must run while its
 reset is low**: an internal reset starts and ends two or three cycles of
 its clock after the port. Each reset must be low across at least three
 rising edges of its own clock (with the flip-flops' setup). A shorter
-pulse still resets its domain, but a beat or an access in the cycles
-after its release may be taken and then lost (the dme interface
-document, section Resets).
+pulse that at least one rising edge samples still resets its domain, but
+a beat or an access in the cycles after its release may be taken and
+then lost. A pulse that no rising edge samples has no effect (the dme
+interface document, section Resets).
 
 - Power-up: the outputs are undefined until the internal reset has
   started, so a source must offer no beat, and a sink must take no beat,

@@ -488,9 +488,10 @@ Resets
 Each domain has its own reset, synchronized inside in two stages, so an
 internal reset starts and ends two or three cycles of its clock after the
 port. Each reset must be low across at least three rising edges of its
-own clock, with the flip-flops' setup. A shorter pulse still resets its
-domain, but a beat or an access in the cycles after its release may be
-taken and then lost. At power-up the outputs are undefined until the
+own clock, with the flip-flops' setup. A shorter pulse that at least one
+rising edge samples still resets its domain, but a beat or an access in
+the cycles after its release may be taken and then lost. A pulse that no
+rising edge samples has no effect. At power-up the outputs are undefined until the
 internal reset has started, so a source must offer no beat, and a sink
 must take no beat, before the first reset of each domain has been
 released.
@@ -530,9 +531,9 @@ APB reset (``apb_presetn`` low)
   and commits. After a pulse of the minimum length or longer, an access
   started in the first cycle after the reset ends waits (``apb_pready``
   low) until the internal reset has released and any such answer has
-  dropped. After a shorter pulse such an access may complete with no
-  wait state, and the internal reset then clears a write, while a read
-  returns the value from before the reset.
+  dropped. After a shorter pulse that a rising edge samples, such an
+  access may complete with no wait state, and the internal reset then
+  clears a write, while a read returns the value from before the reset.
 
 Registers
 ---------
